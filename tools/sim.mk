@@ -138,3 +138,13 @@ scan-part scan-top: scan-%: $(SCAN_MODELS) $(SCAN_DIR)/%.chains tb/scan_tb.sv
 	  printf 'scan %s FAIL %.1f s (log in %s)\n' $* $$(awk "BEGIN { print $$end - $$start }") $(SCAN_DIR)/$*/scan.log; \
 	  grep -v '^poppy: ' $(SCAN_DIR)/$*/scan.log | grep -m 12 -e '^chain [0-9]' -e 'rror'; false; \
 	fi
+
+# the cycle of each step from a pull to its first data beat, from a dump of the latency run
+.PHONY: latency-stages
+latency-stages:
+	@mkdir -p $(SIM_DIR)/latency
+	poppy sim $(POPPY_BENCH_FLAGS) --top wbo_tb --seed 1 -vcd $(SIM_DIR)/latency/latency.vcd $(SIM_RTL) $(SIM_BENCH) \
+	  +test=latency +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/latency/run.log 2>&1 || { tail -20 $(SIM_DIR)/latency/run.log; false; }
+	@grep -v '^poppy: ' $(SIM_DIR)/latency/run.log | tail -n 1 | grep -qx 'BENCH PASS' || { tail -20 $(SIM_DIR)/latency/run.log; false; }
+	python3 scripts/latency_stages.py $(SIM_DIR)/latency/latency.vcd > $(SIM_DIR)/latency/stages.txt
+	awk 'NR > 1 { $$1 = ""; print }' $(SIM_DIR)/latency/stages.txt | sort | uniq -c
