@@ -23,10 +23,17 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# every port against clk_link, with the tester's share of 30% of the period outside
+# slice port, against the forwarded clock at its pin, since the slice launches and captures on it in shift too
+set slice_inputs [get_ports {slc_valid slc_hdr[*] slc_line[*]}]
+set_input_delay -clock clk_slc_out -max 3000 $slice_inputs
+set_input_delay -clock clk_slc_out -min 0 $slice_inputs
+set_output_delay -clock clk_slc_out -max 3000 [get_ports slc_ready]
+set_output_delay -clock clk_slc_out -min 0 [get_ports slc_ready]
+
+# every other port against clk_link, with the tester's share of 30% of the period outside
 set outside [at_mean_arrival clk_link]
-set data_inputs [get_ports {rst_n phase_mark req_ready dsend_ready dgnt rsp_* snp_* scan_in[*] slc_valid slc_hdr[*] slc_line[*]}]
-set data_outputs [get_ports {req_valid req_opcode[*] req_entry[*] req_addr[*] dsend_valid dsend_entry[*] dsend_uqid[*] dsend_bogus dsend_poison mem_* snpres_* err_rsp scan_out[*] slc_ready}]
+set data_inputs [get_ports {rst_n phase_mark req_ready dsend_ready dgnt rsp_* snp_* scan_in[*]}]
+set data_outputs [get_ports {req_valid req_opcode[*] req_entry[*] req_addr[*] dsend_valid dsend_entry[*] dsend_uqid[*] dsend_bogus dsend_poison mem_* snpres_* err_rsp scan_out[*]}]
 set_input_delay {*}$outside -max 3000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 3000 $data_outputs

@@ -29,12 +29,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
-# south ports face top registers in the same clk_link domain; the budget is derived in the partition constraints
+# the slice launches and captures on clk_slc_out, so its port counts from that clock at the pin
 [[timing.port]]
 name = "slc_*"
 modes = ["func"]
 input_ns = [0.0, 1.5]
 output_ns = [0.0, 1.5]
+against = "pin"
+
+# the open gate forwards clk_link as clk_slc_out in shift, and the slice launches and captures on it
+[[timing.port]]
+name = "slc_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 against = "pin"
 
 [[timing.port]]
@@ -43,6 +51,7 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# south ports face top registers in the same clk_link domain; the budget is derived in the partition constraints
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.235]
