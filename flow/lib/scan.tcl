@@ -16,7 +16,7 @@ proc scan_swap {enable_net} {
       dict set nets $term [[$inst findITerm $term] getNet]
     }
     odb::dbInst_destroy $inst
-    set scan [odb::dbInst_create $block [$db findMaster $twin] $name]
+    set scan [odb::dbInst_create $block [db_master $twin] $name]
     dict for {term net} $nets {
       if {$net ne "NULL"} {
         [$scan findITerm $term] connect $net
@@ -24,6 +24,7 @@ proc scan_swap {enable_net} {
     }
     [$scan findITerm SE] connect $enable_net
   }
+  require_found "a flop without scan" $flops
   puts "scan_swap: [expr {[llength $flops] / 2}] flops"
 }
 
@@ -45,6 +46,8 @@ proc scan_stitch {inputs outputs no_last} {
       lappend flops [list $x $y $inst]
     }
   }
+  require_found "a scan flop" $flops
+  scan_no_last_found [lmap entry $flops { lindex $entry 2 }] $no_last
   set flops [lsort -integer -index 0 $flops]
   set chains [llength $inputs]
   set total [llength $flops]
@@ -66,7 +69,7 @@ proc scan_stitch {inputs outputs no_last} {
     lset chain $good [lindex $chain $end]
     lset chain $end $tail
 
-    set previous [[$block findBTerm [lindex $inputs $c]] getNet]
+    set previous [[db_bterm [lindex $inputs $c]] getNet]
     foreach inst $chain {
       [$inst findITerm SI] connect $previous
       set previous [scan_output_net $block $inst]
@@ -88,6 +91,20 @@ proc scan_no_last {inst patterns} {
   return 0
 }
 
+# each pattern of no_last must name some flop, or it guards nothing
+proc scan_no_last_found {insts patterns} {
+  foreach pattern $patterns {
+    set matched {}
+    foreach inst $insts {
+      if {[string match $pattern [$inst getName]]} {
+        lappend matched $inst
+        break
+      }
+    }
+    require_found "the flop pattern $pattern" $matched
+  }
+}
+
 proc scan_output_net {block inst} {
   set term [$inst findITerm QN]
   set net [$term getNet]
@@ -100,7 +117,7 @@ proc scan_output_net {block inst} {
 
 # the RTL ties the scan outputs low, so the tie cell's net leaves the port and the chain's end drives it
 proc scan_drive_port {block port net} {
-  set bterm [$block findBTerm $port]
+  set bterm [db_bterm $port]
   set old [$bterm getNet]
   $bterm disconnect
   $bterm connect $net

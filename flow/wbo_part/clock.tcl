@@ -15,9 +15,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L {*}$
 # the tree leaves clk_slc_out's port buffer on the gate's output, some 80 ps ahead of the registers that take the
 # slice's data, so the buffer moves to the leaf of clk_slc nearest to the port and adds its own delay to their latency
 set block [ord::get_db_block]
-set port [$block findBTerm clk_slc_out]
+set port [db_bterm clk_slc_out]
 lassign [$port getFirstPinLocation] found port_x port_y
-set gated [[[$block findInst u_clocks.u_slc_gate.u_icg] findITerm GCLK] getNet]
+set gated [[[db_inst u_clocks.u_slc_gate.u_icg] findITerm GCLK] getNet]
 set nearest ""
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_*_[$gated getName] [$inst getName]]} continue
@@ -28,6 +28,7 @@ foreach inst [$block getInsts] {
     set best $distance
   }
 }
+require_found "a leaf buffer of clk_slc" $nearest
 foreach iterm [[$port getNet] getITerms] {
   if {[$iterm isOutputSignal]} {
     set port_buffer [$iterm getInst]
@@ -51,7 +52,12 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+
+# hold
+# flat timing reads a partition's hold a few ps worse than a run of its own, which the margin of 5 ps covers
+report_hold_classes fast 15 $build/clock/hold_classes_fast.rpt
+report_hold_classes slow 15 $build/clock/hold_classes_slow.rpt
+repair_timing -hold -hold_margin 5
 detailed_placement
 global_connect
 save_stage $build/clock 2_repair

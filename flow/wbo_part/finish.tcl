@@ -31,3 +31,6 @@ report_clock_skew -corner slow -digits 1
 report_clock_skew -corner fast -digits 1
 report_clock_latency -corner slow -digits 1
 report_clock_latency -corner fast -digits 1
+
+# hold buffers
+report_hold_buffers $build/final/hold_buffers.rpt

@@ -17,11 +17,11 @@ set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
-    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set master [db_master SDFHx${drive}_ASAP7_75t_$vt]
   }
   set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set site [[$db findMaster TAPCELL_ASAP7_75t_L] getSite]
+set site [[db_master TAPCELL_ASAP7_75t_L] getSite]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set rows [expr {int(round(sqrt($area / $utilization * $aspect) / $row_height))}]
@@ -58,7 +58,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 source flow/wbo_part/pdn.tcl
 
 # scan flops
-scan_swap [[ord::get_db_block] findNet scan_en]
+scan_swap [db_net scan_en]
 global_connect
 check_supplies {VDD VSS}
 

@@ -11,8 +11,7 @@ global_placement -density $density
 save_stage $build/place 1_global
 
 # scan chains
-# the pattern names a synchroniser's first stage, which may not end a chain
-scan_stitch [ports_by_bit {scan_in*}] [ports_by_bit {scan_out*}] {*sync*.stage[[]0[]]*}
+scan_stitch [ports_by_bit {scan_in*}] [ports_by_bit {scan_out*}] {}
 save_stage $build/place 2_scan
 
 # port buffers

@@ -16,7 +16,10 @@ save_stage $build/route 1_global
 estimate_parasitics -global_routing
 report_clock_groups slow $build/route/global.rpt
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+report_hold_classes fast 15 $build/route/hold_classes_fast.rpt
+report_hold_classes slow 15 $build/route/hold_classes_slow.rpt
+# the repair pads ends that meet the margin narrowly against crosstalk, which no limit asks for
+repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

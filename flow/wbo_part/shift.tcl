@@ -7,10 +7,10 @@ set_kit_rc
 set_kit_dont_use
 
 # hold in shift mode
-# the slice inputs count from the mean clk_link arrival here, not from clk_slc_out, so registers late on the tree
-# miss hold by up to 15 ps in shift alone
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 15
+report_hold_classes fast 15 $build/clock/shift_classes_fast.rpt
+report_hold_classes slow 15 $build/clock/shift_classes_slow.rpt
+repair_timing -hold -hold_margin 5
 detailed_placement
 global_connect
 save_stage $build/clock 3_shift

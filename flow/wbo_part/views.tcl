@@ -3,6 +3,7 @@ set build $::env(PART_BUILD)
 set corner $::env(VIEW_CORNER)
 set stage $::env(VIEW_STAGE)
 source flow/lib/kit.tcl
+source flow/lib/db.tcl
 
 # one corner in the session, so that each view gets its own corner's clock-to-output
 set tag [dict get {slow SS fast FF typical TT} $corner]
@@ -16,7 +17,7 @@ read_db $stage
 # a placed database has clk_link on every register, a built tree on a root buffer alone; the views' constraints
 # leave out the driving cell, which would be counted into every arc
 set block [ord::get_db_block]
-set tree [expr {[llength [[[$block findBTerm clk_link] getNet] getITerms]] < 4}]
+set tree [expr {[llength [[[db_bterm clk_link] getNet] getITerms]] < 4}]
 set routed [$block designIsRouted]
 if {$tree} {
   set ::clock_tree_built 1

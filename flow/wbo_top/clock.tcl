@@ -16,6 +16,9 @@ foreach inst [$block getInsts] {
     [$inst findITerm clk] disconnect
   }
 }
+if {[dict size $rams] != 8} {
+  error "[dict size $rams] SRAMs, expected 8"
+}
 
 # clock tree
 # the partitions' own tree delay comes from their views, and the top registers are balanced against it
@@ -34,7 +37,7 @@ set insertion [view_insertion $::env(PART_SLOW_LIB) clk_link]
 dict for {index ram} $rams {
   set name [$ram getName]
   set pin [$ram findITerm clk]
-  $pin connect [[[$block findInst u_part$index] findITerm clk_link] getNet]
+  $pin connect [[[db_inst u_part$index] findITerm clk_link] getNet]
   set partition_arrival [expr {[clock_arrival u_part$index/clk_link slow clk_link] + $insertion}]
   set box [$pin getBBox]
   set side [expr {$index < 4 ? 2.0 : -2.0}]
@@ -62,6 +65,8 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
 unset_case_analysis [get_ports scan_en]
+report_hold_classes fast 15 $build/clock_hold_classes_fast.rpt
+report_hold_classes slow 15 $build/clock_hold_classes_slow.rpt
 repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

@@ -46,7 +46,7 @@ global_route -start_incremental
 set touched {}
 set added {}
 foreach name $nets {
-  set net [$block findNet $name]
+  set net [db_net $name]
   set driver ""
   set loads {}
   foreach term [$net getITerms] {
@@ -101,7 +101,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 foreach name $added {
-  set inst [$block findInst $name]
+  set inst [db_inst $name]
   puts "eco: $name placed at [lmap value [$inst getLocation] { ord::dbu_to_microns $value }]"
 }
 global_connect
@@ -109,7 +109,7 @@ check_placement
 
 # reroute the touched nets
 foreach name $touched {
-  set wire [[$block findNet $name] getWire]
+  set wire [[db_net $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }

@@ -38,3 +38,6 @@ report_clock_skew -include_internal_latency -digits 1
 report_clock_latency -include_internal_latency -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final/electrical.rpt
 report_design_area
+
+# hold buffers
+report_hold_buffers $build/final/hold_buffers.rpt

@@ -37,7 +37,7 @@ set ram_height [microns [[$ram(0) getMaster] getHeight]]
 # outline
 # The partition pitch is a multiple of nine M7 pitches (0.576 um), so that every partition meets the same M7
 # straps and its pins land on the same M5 tracks. It is rounded down, so the channels stay under 10 um.
-set site [[$db findMaster TAPCELL_ASAP7_75t_L] getSite]
+set site [[db_master TAPCELL_ASAP7_75t_L] getSite]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 set spacing 10.0
@@ -88,16 +88,23 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x 1.0 -halo_width_y 1.0
 
 # slice pins straight above the partition pins that they feed, on the same layer
+set slice_ports 0
+set slice_pins 0
 foreach port [$block getBTerms] {
   if {![regexp {^(slc|clk_slc)\d} [$port getName]]} continue
+  incr slice_ports
   foreach pin [[$port getNet] getITerms] {
     if {[[[$pin getInst] getMaster] getName] ne "wbo_part"} continue
+    incr slice_pins
     set box [$pin getBBox]
     set pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set shape [lindex [[lindex [[$pin getMTerm] getMPins] 0] getGeometry] 0]
     place_pin -pin_name [$port getName] -layer [[$shape getTechLayer] getName] \
       -location [list $pin_x $die_height] -force_to_die_boundary
   }
+}
+if {$slice_ports == 0 || $slice_pins != $slice_ports} {
+  error "$slice_ports slice ports, $slice_pins of them straight on a partition pin"
 }
 
 # link, apb, test and clock pins at the south center, between the two center SRAMs
@@ -118,6 +125,6 @@ foreach bus {d2h_data_payload d2h_req_addr h2d_req_addr apb_pwdata apb_prdata sc
 place_pins -hor_layers M4 -ver_layers {M3 M5}
 
 # scan flops
-scan_swap [$block findNet scan_en]
+scan_swap [db_net scan_en]
 
 save_stage $build floorplan

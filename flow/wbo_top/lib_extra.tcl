@@ -12,6 +12,8 @@ proc scan_stitch_clock {clock_net inputs outputs no_last} {
     lassign [inst_center $inst] x y
     lappend flops [list $x $y $inst]
   }
+  require_found "a scan flop on $clock_net" $flops
+  scan_no_last_found [lmap entry $flops { lindex $entry 2 }] $no_last
   set flops [lsort -integer -index 0 $flops]
   set chains [llength $inputs]
   set total [llength $flops]
@@ -38,7 +40,7 @@ proc scan_stitch_clock {clock_net inputs outputs no_last} {
     lset chain $good [lindex $chain $end]
     lset chain $end $tail
 
-    set previous [[$block findBTerm [lindex $inputs $c]] getNet]
+    set previous [[db_bterm [lindex $inputs $c]] getNet]
     foreach inst $chain {
       [$inst findITerm SI] connect $previous
       set previous [scan_output_net $block $inst]

@@ -12,8 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # band and channel: rails with M5 and M6 straps; whole die: M7 straps, which are the top's supply pins
 # Nine M7 pairs to a partition pitch, so that every partition meets the same straps.
 set block [ord::get_db_block]
-set first [[$block findInst u_part0] getLocation]
-set second [[$block findInst u_part1] getLocation]
+set first [[db_inst u_part0] getLocation]
+set second [[db_inst u_part1] getLocation]
 set m7_pitch [expr {[ord::dbu_to_microns [expr {[lindex $second 0] - [lindex $first 0]}]] / 9}]
 set m7_offset [expr {[ord::dbu_to_microns [lindex $first 0]] + 1.0}]
 define_pdn_grid -name core -voltage_domains CORE -pins M7

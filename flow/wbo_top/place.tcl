@@ -17,12 +17,12 @@ save_stage $build/place 1_global
 # straight from its pins
 set block [ord::get_db_block]
 # database names keep the netlist's escaped brackets, so the pattern matches a backslash before each
-set first_stages {{*sync*.stage\\\[0\\\]*} {*sync*.stage\[0\]*}}
+set first_stages {{*sync*.stage\\\[0\\\]*}}
 scan_stitch_clock clk_link {scan_in[32] scan_in[33] scan_in[34]} {scan_out[32] scan_out[33] scan_out[34]} $first_stages
 scan_stitch_clock pclk {scan_in[35]} {scan_out[35]} $first_stages
 for {set part 0} {$part < 8} {incr part} {
   for {set chain 0} {$chain < 4} {incr chain} {
-    set pin [[$block findInst u_part$part] findITerm "scan_out\[$chain\]"]
+    set pin [[db_inst u_part$part] findITerm "scan_out\[$chain\]"]
     if {[$pin getNet] eq "NULL"} {
       $pin connect [odb::dbNet_create $block "u_part${part}_scan_out_$chain"]
     }

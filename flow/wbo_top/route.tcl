@@ -19,7 +19,10 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+report_hold_classes fast 15 $build/route/hold_classes_fast.rpt
+report_hold_classes slow 15 $build/route/hold_classes_slow.rpt
+# the repair pads ends that meet the margin narrowly against crosstalk, which no limit asks for
+repair_timing -hold -hold_margin 5 -hold_missed_only
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_connect
