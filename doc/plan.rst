@@ -31,15 +31,53 @@ Levels and instances
      - ``wbo_part``
      - ``u_part0`` to ``u_part7`` in ``wbo_top``, one hardened layout placed eight times in one
        orientation
-     - about 31,000 cells each at 32 entries (trial synthesis, requirement estimate 25,000)
+     - 25,032 cells each at 25 entries (synthesis), 27,058 placed with scan, port, clock and hold cells
+       (requirement estimate 25,000)
    * - top
      - ``wbo_top``
      - the block
-     - 14,000 cells of its own (requirement estimate)
+     - 6,689 cells of its own (synthesis), 13,543 placed (requirement estimate 14,000)
    * - SRAM
      - ``wbo_line_ram`` around ``fakeram7_64x256``
      - ``u_ram0`` to ``u_ram7`` in ``wbo_top``
      - macro, 33.25 x 46.8 um
+
+The placed counts are those of the layouts built at commit cc1d954 (the run record on hold buffers by class).
+The top holds less than half of the estimate because most of its logic is registers at the pins, the two
+read-data chains and the snoop queue, and no function of the plan needs more. Nothing was added to reach a
+size. A synthesis of the top that keeps every module (``make top-breakdown``, 6,774 cells in all) gives the
+split below. Placement adds the port buffers, the buffers of the read-data chains, the clock tree and the
+hold buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - module
+     - cells
+     - function
+   * - ``wbo_top_data_arb``
+     - 3,582
+     - data grant, send descriptors and the two read-data chains to ``d2h_data``
+   * - ``wbo_top_snoop``
+     - 1,250
+     - snoop queue, broadcast and the merge of the partitions' results
+   * - ``wbo_top_status``
+     - 653
+     - status counters and the read handshake
+   * - ``wbo_top_req_arb`` with its round-robin arbiter
+     - 650
+     - request arbitration and credits
+   * - ``wbo_top_apb`` with the configuration synchronizer
+     - 219
+     - APB registers
+   * - ``wbo_top_rsp_in``
+     - 171
+     - H2D response input and fan-out
+   * - the rest: reset, phase reference, credit return, handshake synchronizers, the data round-robin
+       arbiter and the top's own cells
+     - 249
+     -
 
 A partition does not know its own index. The top prefixes the partition number to the entry number to
 form the 8-bit command ID on the way out, and splits it on the way in. The table depth stays the
@@ -372,9 +410,9 @@ NAND2xp5 (0.058 um²) and an AO22x1 (0.131 um²) with buffers among them.
      - 61.9%
      - estimate
 
-Trial synthesis of the partition RTL at 32 entries gives about 31,000 cells, above the 25,000 of this
-estimate. The first synthesis of the flow replaces the estimate. ``ENTRIES`` is the first lever (each
-entry is about 130 flops with its two vector rows), and the outline joins the limits at RTL freeze.
+Trial synthesis of the partition RTL at 32 entries gave about 31,000 cells, above the 25,000 of this
+estimate. ``ENTRIES`` was the lever (each entry is about 130 flops with its two vector rows): the first
+synthesis of the flow at 25 entries gives 25,032 cells, and the outline joined the limits at RTL freeze.
 
 Die and channels
 ----------------
@@ -542,42 +580,72 @@ Pull to first data beat
 -----------------------
 
 The host's pull at the pins (cycle 0) must be followed by the first data beat within 12 clk_link cycles
-without contention. The figures below are from RTL reading, and the latency run measures them. The path
-takes 11 cycles when the pull reaches the partition in the second clk_link cycle of a clk_trk cycle, and
-12 when it reaches it in the first and waits a cycle in the first capture slot. The second case leaves
-no cycle in reserve.
+without contention. The first budget gave the path 9 cycles with 3 in reserve. The RTL spends two or three of
+them. The partition takes a pull only in its capture slot and applies it at the next clk_trk edge, which
+takes 3 or 4 cycles where the budget had up to 2, and the top holds the send descriptor for a cycle before
+its grant register. The path takes 11 cycles when the pull reaches the partition in the second clk_link cycle
+of a clk_trk cycle, and 12 when it reaches it in the first, which leaves no cycle in reserve.
+
+The measured column is from the latency run (``make latency-stages``), which samples each signal in the
+middle of every clk_link cycle for all 96 pulls of the run. Half of the pulls take the first figure of each
+pair and half the second.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 50 40
+   :widths: 28 8 8 12 44
 
-   * - cycles
-     - step
-     - cycle in which it is done
-   * - 1
-     - top input register
+   * - step
+     - first budget
+     - cycles
+     - measured cycle
+     - signal
+   * - top input register
      - 1
-   * - 1
-     - top fan-out register
-     - 2, ``rsp_valid`` at the partition
-   * - 3 or 4
-     - capture slot and the clk_trk edge that applies the pull and loads the send register
-     - 5 or 6
-   * - 1
-     - data send channel register
-     - 6 or 7, ``dsend_valid``
-   * - 2
-     - top descriptor hold and grant register
-     - 8 or 9, ``dgnt`` (cycle g)
-   * - 1
-     - partition SRAM read command register
-     - 9 or 10, read of half 0
-   * - 1
-     - SRAM output
-     - 10 or 11, half 0 on ``rd_out``
-   * - 1
-     - top output register
-     - 11 or 12, chunk 0 on ``d2h_data``
+     - 1
+     - not sampled
+     -
+   * - top fan-out register
+     - 1
+     - 1
+     - 2
+     - ``rsp_valid`` at the partition
+   * - capture slot and the clk_trk edge that applies the pull and loads the send register
+     - up to 2
+     - 3 or 4
+     - not sampled
+     -
+   * - data send channel register
+     - 1
+     - 1
+     - 6 or 7
+     - ``dsend_valid``
+   * - top descriptor hold and grant register
+     - 1
+     - 2
+     - 8 or 9
+     - ``dgnt``
+   * - partition SRAM read command register
+     - 1
+     - 1
+     - 9 or 10
+     - ``mem_ce`` with ``mem_we`` low
+   * - SRAM output
+     - 1
+     - 1
+     - not sampled
+     - half 0 on ``rd_out``
+   * - top output register
+     - 1
+     - 1
+     - 11 or 12
+     - ``d2h_data_valid`` with chunk 0
+   * - total
+     - 9
+     - 11 or 12
+     -
+     -
+
+Rows without a port signal are not sampled. Their cycles follow from the rows around them.
 
 The latency run prints the largest figure as ``FIGURE pull_to_data_cycles``.
 
