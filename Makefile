@@ -15,6 +15,7 @@ all: bench
 -include flow/wbo_top/top.mk
 -include scripts/targets.mk
 -include flow/flat.mk
+-include flow/handoff.mk
 
 # continuous integration
 CI_STEPS = unit function-part function-top model-check phase xcheck part-place part-equiv part-check part-early \
