@@ -49,13 +49,16 @@ set_input_delay {*}$outside -min 0 $link_inputs
 set_output_delay {*}$outside -max 5000 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
-# slice ports, against the forwarded clock at its pin, on which the slice launches and captures in shift too
+# slice ports
+# the specification's limits give the slice ports pin timing in the functional mode only, so in shift they
+# count from the mean arrival like every other port
 foreach slice {0 1 2 3 4 5 6 7} {
+    set outside [at_mean_arrival clk_slc$slice]
     set inputs [get_ports "slc${slice}_valid slc${slice}_hdr\[*\] slc${slice}_line\[*\]"]
-    set_input_delay -clock clk_slc$slice -max 5000 $inputs
-    set_input_delay -clock clk_slc$slice -min 0 $inputs
-    set_output_delay -clock clk_slc$slice -max 5000 [get_ports slc${slice}_ready]
-    set_output_delay -clock clk_slc$slice -min 0 [get_ports slc${slice}_ready]
+    set_input_delay {*}$outside -max 5000 $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set_output_delay {*}$outside -max 5000 [get_ports slc${slice}_ready]
+    set_output_delay {*}$outside -min 0 [get_ports slc${slice}_ready]
 }
 
 # apb and the pclk scan chain

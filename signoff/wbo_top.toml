@@ -47,14 +47,6 @@ modes = ["func"]
 input_ns = [0.0, 0.47]
 output_ns = [0.0, 0.47]
 
-# each partition's open gate forwards clk_link as its slice clock in shift, and the slice launches and captures on it
-[[timing.port]]
-name = "slc*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-against = "pin"
-
 [[timing.port]]
 name = "*"
 modes = ["shift"]
