@@ -127,13 +127,15 @@ $(PART)/views/done: $(PART)/views.inputs
 	$(foreach corner,$(PART_VIEW_CORNERS),$(call part_view,$(corner)))
 	touch $@
 
-# sign-off of the final layout, the timing groups alone or the whole run
+# sign-off of the final layout, the timing groups alone or the whole run; SIGNOFF_FLAGS=--record renews the
+# recorded figures, --release runs the release bars
 .PHONY: part-signoff part-signoff-timing
 SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 part-signoff-timing: $(PART)/final/wbo_part.gds
 	signoff run signoff/wbo_part.toml --only slack,electrical,clocks -j $(SIGNOFF_JOBS) --out $(BUILD)/so/part_timing \
 	  > $(PART)/signoff_timing.log 2>&1; status=$$?; tail -25 $(PART)/signoff_timing.log; exit $$status
 
 part-signoff: $(PART)/final/wbo_part.gds $(PART)/views/done
-	signoff run signoff/wbo_part.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/wbo_part > $(PART)/signoff.log 2>&1; \
+	signoff run signoff/wbo_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/wbo_part > $(PART)/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(PART)/signoff.log; exit $$status

@@ -87,5 +87,5 @@ $(BUILD)/wbo_part/final/wbo_part.png: $(PART_DEF) flow/wbo_top/picture.tcl
 
 # sign-off of the whole top; another whole run must not be going at the same time
 top-signoff: $(TOP_BUILD)/final/wbo_top.gds
-	signoff run signoff/wbo_top.toml -j 6 --out $(BUILD)/signoff/wbo_top > $(TOP_BUILD)/signoff.log 2>&1; \
+	signoff run signoff/wbo_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/wbo_top > $(TOP_BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -5 $(TOP_BUILD)/signoff.log; exit $$status
