@@ -70,7 +70,8 @@
       "+test=resets",
       "+test=entries",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=2 +verilator+seed+6 +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -805,7 +805,10 @@ The APB port is APB3 with a setup phase and an access phase. ``apb_paddr[1:0]`` 
 in the pclk domain complete in the first access cycle, and ``CONFIG`` is written at the edge that
 completes the transfer. A read of a link-domain register crosses to clk_link by a four-phase request and
 acknowledge handshake and keeps ``apb_pready`` low until the value is back, at most 8 pclk cycles. The
-value is sampled in clk_link after the access began, and is never left over from an earlier access.
+value is the register's content in the clk_link cycle that begins at the second clk_link rising edge after
+the pclk edge that ends the first access cycle, or in the cycle after it if the synchronizer resolves late.
+It is taken once and held until the read completes, so it is never a mix of two cycles and never left over
+from an earlier access.
 
 .. list-table::
    :header-rows: 1

@@ -58,3 +58,9 @@ input_ns = [0.0, 0.235]
 output_ns = [0.0, 0.235]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# the partition's own bench plays the top's side of every channel and checks the partition's outputs at its ports
+[[extra_bench]]
+top = "wbo_part_tb"
+files = ["tb/wbo_part_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
