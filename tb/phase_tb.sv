@@ -75,9 +75,54 @@ module phase_tb;
     .apb_pwdata (apb_pwdata), .apb_prdata (apb_prdata), .apb_pready (apb_pready), .apb_pslverr (apb_pslverr)
   );
 
-  // clocks
-  localparam real PERIOD_NS = 0.941;
-  int cyc = -1;
+  // probes
+  // the routed netlists keep the RTL register and clock-gate names, and their flops give the register's
+  // value inverted on QN, so the gate-level probes invert it back
+  logic [1:0] ref_phase;
+  logic [1:0] part_phase [8];
+  logic [7:0] trk_enable;
+  logic [7:0] slc_enable;
+  logic [7:0] trk_clock;
+  logic [7:0] slc_clock;
+  logic [7:0] mark;
+
+`ifdef GATES
+  localparam string LEVEL = "gates";
+
+  assign ref_phase = ~{dut.\u_phase.phase_q[1]$_DFF_P_ .QN, dut.\u_phase.phase_q[0]$_DFF_P_ .QN};
+
+  `define PART_PROBES(n) \
+    assign part_phase[n] = ~{dut.u_part``n.\u_clocks.phase[1]$_DFF_P_ .QN, dut.u_part``n.\u_clocks.phase[0]$_DFF_P_ .QN}; \
+    assign trk_enable[n] = dut.u_part``n.\u_clocks.u_trk_gate.u_icg .ENA; \
+    assign slc_enable[n] = dut.u_part``n.\u_clocks.u_slc_gate.u_icg .ENA; \
+    assign trk_clock[n] = dut.u_part``n.\u_clocks.u_trk_gate.u_icg .GCLK; \
+    assign slc_clock[n] = dut.u_part``n.\u_clocks.u_slc_gate.u_icg .GCLK; \
+    assign mark[n] = dut.u_part``n.phase_mark;
+`else
+  localparam string LEVEL = "rtl";
+
+  assign ref_phase = dut.phase_ref;
+
+  `define PART_PROBES(n) \
+    assign part_phase[n] = dut.u_part``n.u_clocks.phase; \
+    assign trk_enable[n] = dut.u_part``n.u_clocks.u_trk_gate.u_icg.ENA; \
+    assign slc_enable[n] = dut.u_part``n.u_clocks.u_slc_gate.u_icg.ENA; \
+    assign trk_clock[n] = dut.u_part``n.u_clocks.u_trk_gate.u_icg.GCLK; \
+    assign slc_clock[n] = dut.u_part``n.u_clocks.u_slc_gate.u_icg.GCLK; \
+    assign mark[n] = dut.u_part``n.phase_mark;
+`endif
+
+  `PART_PROBES(0)
+  `PART_PROBES(1)
+  `PART_PROBES(2)
+  `PART_PROBES(3)
+  `PART_PROBES(4)
+  `PART_PROBES(5)
+  `PART_PROBES(6)
+  `PART_PROBES(7)
+
+  // clocks, the first clk_link edge is edge 1
+  int cyc = 0;
 
   initial begin
     #2.0;
@@ -100,11 +145,13 @@ module phase_tb;
     end
   end
 
-  int errors = 0;
+  // run settings
   bit four_state = 1'b0;
   bit xcheck = 1'b0;
   int seed = 1;
+  int offset = 0;
   int unsigned rng = 32'h1234_5678;
+  logic [1:0] deposit;
 
   function automatic int rnd(int n);
     rng = rng ^ (rng << 13);
@@ -113,66 +160,205 @@ module phase_tb;
     return int'(rng % n);
   endfunction
 
+  int checks = 0;
+  int mismatches = 0;
+  int errors = 0;
+
+  function automatic void mismatch(string msg);
+    mismatches++;
+    if (mismatches <= 20) $error("cycle %0d: %s", cyc, msg);
+  endfunction
+
   function automatic void fail(string msg);
     errors++;
     $error("cycle %0d: %s", cyc, msg);
   endfunction
 
-  // the phase reference has no reset, so a four-state run gives its register a start value once, before the first edge
+  `define COMPARE(cond, msg) begin checks++; if (!(cond)) mismatch(msg); end
+
+  // the phase reference has no reset, so a four-state run gives it a start value before the first edge.
+  // A cell's flop state cannot be deposited, so at gate level the QN outputs are forced through the first
+  // edge instead, and the flops load the next value from their own logic as the RTL register does.
   initial begin
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("expect_offset=%d", offset));
     four_state = $test$plusargs("four");
     xcheck = $test$plusargs("xcheck");
     rng = rng ^ (32'(seed) * 32'h9e37_79b9);
+    deposit = 2'(seed);
     if (four_state) begin
-      force dut.u_phase.phase_q = 2'(seed);
+`ifdef GATES
+      force dut.\u_phase.phase_q[0]$_DFF_P_ .QN = ~deposit[0];
+      force dut.\u_phase.phase_q[1]$_DFF_P_ .QN = ~deposit[1];
+      #2.2;
+      release dut.\u_phase.phase_q[0]$_DFF_P_ .QN;
+      release dut.\u_phase.phase_q[1]$_DFF_P_ .QN;
+`else
+      force dut.u_phase.phase_q = deposit;
       #0.5;
       release dut.u_phase.phase_q;
+`endif
     end
   end
 
-  // partition dividers against the reference, every cycle
-  bit checking = 1'b0;
-  logic [1:0] part_phase [8];
-  logic [7:0] trk_level;
-  logic [7:0] slc_level;
-  logic [1:0] last_ref = '0;
-  bit last_known = 1'b0;
-  int checked_cycles = 0;
+  // start state, read before the first edge
+  string initial_state;
 
-  assign part_phase[0] = dut.u_part0.u_clocks.phase;
-  assign part_phase[1] = dut.u_part1.u_clocks.phase;
-  assign part_phase[2] = dut.u_part2.u_clocks.phase;
-  assign part_phase[3] = dut.u_part3.u_clocks.phase;
-  assign part_phase[4] = dut.u_part4.u_clocks.phase;
-  assign part_phase[5] = dut.u_part5.u_clocks.phase;
-  assign part_phase[6] = dut.u_part6.u_clocks.phase;
-  assign part_phase[7] = dut.u_part7.u_clocks.phase;
-  assign trk_level = {dut.u_part7.clk_trk, dut.u_part6.clk_trk, dut.u_part5.clk_trk, dut.u_part4.clk_trk,
-                      dut.u_part3.clk_trk, dut.u_part2.clk_trk, dut.u_part1.clk_trk, dut.u_part0.clk_trk};
-  assign slc_level = {dut.u_part7.clk_slc, dut.u_part6.clk_slc, dut.u_part5.clk_slc, dut.u_part4.clk_slc,
-                      dut.u_part3.clk_slc, dut.u_part2.clk_slc, dut.u_part1.clk_slc, dut.u_part0.clk_slc};
+  initial begin
+    #1.0;
+    initial_state = $sformatf("%0d:", ref_phase);
+    for (int p = 0; p < 8; p++) initial_state = {initial_state, $sformatf("%0d", part_phase[p])};
+    if (four_state) begin
+      if (ref_phase !== deposit) fail($sformatf("phase reference %b, deposited %b", ref_phase, deposit));
+      for (int p = 0; p < 8; p++)
+        if (!$isunknown(part_phase[p])) fail($sformatf("partition %0d divider known before any edge in a four-state run", p));
+    end else begin
+      if ($isunknown(ref_phase)) fail("phase reference unknown in a two-state run");
+      for (int p = 0; p < 8; p++)
+        if ($isunknown(part_phase[p])) fail($sformatf("partition %0d divider unknown in a two-state run", p));
+    end
+  end
 
-  always @(posedge clk_link) begin
-    logic [1:0] ref_before;
-    ref_before = dut.phase_ref;
-    #0.2;
-    if (checking) begin
-      checked_cycles++;
-      if ($isunknown(dut.phase_ref)) fail("phase reference unknown");
-      else if (last_known && dut.phase_ref != 2'(last_ref + 1)) fail("phase reference did not advance by one");
+  // resets; edge 0 is the last edge before link_rst_n changes
+  typedef struct {
+    string kind;
+    int assert_edge;
+    int release_edge;
+    int release_phase;
+    int lines;
+    int requests;
+    int ready_low;
+    int ready_high;
+  } reset_record;
+
+  reset_record resets [$];
+  bit released = 1'b0;
+
+  // dividers against the reference, from the cycle by which the first reset has aligned them
+  localparam int MARK_FROM = 2;
+  localparam int ALIGNED = 8;
+  localparam int POWERUP_READY_LOW = 12;
+  localparam int RESET_READY_LOW = 9;
+  localparam int READY_HIGH = 20;
+  localparam int PARTITION_RELEASE = 4;
+
+  int compared = 0;
+  bit ref_known = 1'b0;
+  logic [1:0] last_ref;
+  logic [7:0] last_ready;
+  int trk_rises [8];
+  int slc_rises [8];
+  int ready_last_high [8];
+  int ready_first_high [8];
+
+  for (genvar gp = 0; gp < 8; gp++) begin : g_rises
+    initial begin
+      trk_rises[gp] = 0;
+      slc_rises[gp] = 0;
+    end
+    always @(posedge trk_clock[gp]) trk_rises[gp]++;
+    always @(posedge slc_clock[gp]) slc_rises[gp]++;
+  end
+
+  task automatic compare_after_edge();
+    logic [1:0] expected;
+    int hold;
+    int since_release;
+    int ready_bound;
+
+    // reference and mark
+    if (cyc >= 1) begin
+      `COMPARE(!$isunknown(ref_phase), "phase reference unknown")
+      if (ref_known) `COMPARE(ref_phase === 2'(last_ref + 1), $sformatf("phase reference %0d after %0d", ref_phase, last_ref))
+    end
+    if (cyc >= MARK_FROM) begin
+      for (int p = 0; p < 8; p++)
+        `COMPARE(mark[p] === (ref_phase == 2'd3),
+                 $sformatf("partition %0d phase_mark %b with reference %0d", p, mark[p], ref_phase))
+    end
+
+    // dividers, enables, gated clocks
+    expected = 2'(ref_phase + offset);
+    if (cyc >= ALIGNED) begin
+      compared++;
       for (int p = 0; p < 8; p++) begin
-        if (part_phase[p] !== dut.phase_ref)
-          fail($sformatf("partition %0d phase %b, reference %b", p, part_phase[p], dut.phase_ref));
-        if (trk_level[p] !== (ref_before == 2'd1 || ref_before == 2'd3))
-          fail($sformatf("partition %0d clk_trk %b after a cycle of phase %0d", p, trk_level[p], ref_before));
-        if (slc_level[p] !== (ref_before == 2'd3))
-          fail($sformatf("partition %0d clk_slc %b after a cycle of phase %0d", p, slc_level[p], ref_before));
-        if (clk_slc[p] !== slc_level[p]) fail($sformatf("clk_slc%0d differs from the partition clk_slc", p));
+        `COMPARE(part_phase[p] === expected,
+                 $sformatf("partition %0d phase %b, expected %b", p, part_phase[p], expected))
+        `COMPARE(trk_enable[p] === expected[0],
+                 $sformatf("partition %0d clk_trk enable %b in phase %0d", p, trk_enable[p], expected))
+        `COMPARE(slc_enable[p] === (expected == 2'd3),
+                 $sformatf("partition %0d clk_slc enable %b in phase %0d", p, slc_enable[p], expected))
       end
     end
-    last_ref = dut.phase_ref;
-    last_known = !$isunknown(dut.phase_ref);
+    if (cyc > ALIGNED) begin
+      for (int p = 0; p < 8; p++) begin
+        `COMPARE(trk_clock[p] === !expected[0],
+                 $sformatf("partition %0d clk_trk %b in phase %0d", p, trk_clock[p], expected))
+        `COMPARE(slc_clock[p] === (expected == 2'd0),
+                 $sformatf("partition %0d clk_slc %b in phase %0d", p, slc_clock[p], expected))
+        `COMPARE(clk_slc[p] === slc_clock[p],
+                 $sformatf("clk_slc%0d %b, partition clk_slc %b", p, clk_slc[p], slc_clock[p]))
+        `COMPARE(trk_rises[p] == int'(!expected[0]),
+                 $sformatf("partition %0d clk_trk rose %0d times into phase %0d", p, trk_rises[p], expected))
+        `COMPARE(slc_rises[p] == int'(expected == 2'd0),
+                 $sformatf("partition %0d clk_slc rose %0d times into phase %0d", p, slc_rises[p], expected))
+        if (!$isunknown({slc_ready[p], last_ready[p]}) && slc_ready[p] != last_ready[p])
+          `COMPARE(expected == 2'd0, $sformatf("slc%0d_ready changed into phase %0d", p, expected))
+      end
+    end
+    for (int p = 0; p < 8; p++) begin
+      trk_rises[p] = 0;
+      slc_rises[p] = 0;
+    end
+
+    // slice ready bounds of the reset in progress or last released
+    if (resets.size() > 0) begin
+      hold = cyc - resets[$].assert_edge;
+      ready_bound = resets[$].kind == "powerup" ? POWERUP_READY_LOW : RESET_READY_LOW;
+      since_release = released ? cyc - resets[$].release_edge : -1;
+      for (int p = 0; p < 8; p++) begin
+        if (!released || since_release <= PARTITION_RELEASE) begin
+          if (slc_ready[p] !== 1'b0) ready_last_high[p] = hold;
+          if (hold >= ready_bound)
+            `COMPARE(slc_ready[p] === 1'b0,
+                     $sformatf("slc%0d_ready %b in cycle %0d of a %s reset", p, slc_ready[p], hold, resets[$].kind))
+        end else if (ready_first_high[p] < 0) begin
+          if (slc_ready[p] === 1'b1) ready_first_high[p] = since_release;
+          else if (since_release >= READY_HIGH)
+            `COMPARE(1'b0, $sformatf("slc%0d_ready still low in cycle %0d after release", p, since_release))
+        end
+      end
+      if (released && since_release == READY_HIGH) begin
+        resets[$].ready_low = 0;
+        resets[$].ready_high = 0;
+        for (int p = 0; p < 8; p++) begin
+          resets[$].ready_low = ready_last_high[p] + 1 > resets[$].ready_low ? ready_last_high[p] + 1 : resets[$].ready_low;
+          resets[$].ready_high = ready_first_high[p] > resets[$].ready_high ? ready_first_high[p] : resets[$].ready_high;
+        end
+        for (int p = 0; p < 8; p++)
+          if (ready_first_high[p] < 0) resets[$].ready_high = -1;
+      end
+    end
+
+    ref_known = !$isunknown(ref_phase);
+    last_ref = ref_phase;
+    last_ready = slc_ready;
+  endtask
+
+  always @(posedge clk_link) begin
+    #0.2;
+    if (!xcheck) compare_after_edge();
+  end
+
+  always @(negedge clk_link) begin
+    #0.2;
+    if (!xcheck && cyc > ALIGNED) begin
+      for (int p = 0; p < 8; p++) begin
+        `COMPARE(trk_clock[p] === 1'b0, $sformatf("partition %0d clk_trk %b while clk_link is low", p, trk_clock[p]))
+        `COMPARE(slc_clock[p] === 1'b0, $sformatf("partition %0d clk_slc %b while clk_link is low", p, slc_clock[p]))
+        `COMPARE(clk_slc[p] === 1'b0, $sformatf("clk_slc%0d %b while clk_link is low", p, clk_slc[p]))
+      end
+    end
   end
 
   // control outputs known once out of reset
@@ -198,17 +384,24 @@ module phase_tb;
     if (xwatch) check_known("while clk_link is low");
   end
 
-  // traffic: slices stream, the host answers every request with GO_WritePull
+  // traffic: slices stream, the host answers every request with GO_WritePull, and snoops come only in the
+  // four-state check, so that every line taken is written back exactly once
   int unsigned tag = 0;
   int crd_out [3];
   int host_crd = 0;
   int snoop_crd = 0;
   logic [7:0] pending [$];
   bit traffic = 1'b0;
+  int taken = 0;
+  int sent = 0;
+  int written = 0;
 
   for (genvar gp = 0; gp < 8; gp++) begin : g_slice
     always @(posedge clk_slc[gp]) begin
-      if (slc_valid[gp] && slc_ready[gp] === 1'b1) slc_valid[gp] <= 1'b0;
+      if (slc_valid[gp] && slc_ready[gp] === 1'b1) begin
+        slc_valid[gp] <= 1'b0;
+        taken++;
+      end
       if (traffic && (!slc_valid[gp] || slc_ready[gp] === 1'b1) && rnd(4) != 0) begin
         tag++;
         slc_valid[gp] <= 1'b1;
@@ -232,9 +425,13 @@ module phase_tb;
     end else begin
       if (d2h_req_valid === 1'b1) begin
         crd_out[0]--;
+        sent++;
         pending.push_back(d2h_req_cqid);
       end
-      if (d2h_data_valid === 1'b1) crd_out[1]--;
+      if (d2h_data_valid === 1'b1) begin
+        crd_out[1]--;
+        if (d2h_data_chunk === 1'b1) written++;
+      end
       if (d2h_rsp_valid === 1'b1) crd_out[2]--;
       if (h2d_rsp_crd === 1'b1) host_crd++;
       if (h2d_req_crd === 1'b1) snoop_crd++;
@@ -253,7 +450,7 @@ module phase_tb;
       end else begin
         h2d_rsp_valid <= 1'b0;
       end
-      if (snoop_crd > 0 && traffic && rnd(50) == 0) begin
+      if (xcheck && snoop_crd > 0 && traffic && rnd(50) == 0) begin
         snoop_crd--;
         h2d_req_valid <= 1'b1;
         h2d_req_opcode <= H2D_SNP_DATA;
@@ -269,22 +466,66 @@ module phase_tb;
     repeat (n) @(posedge clk_link);
   endtask
 
-  // hold the reset for low cycles and release it while the reference is at phase, a fraction of a cycle after the edge
-  task automatic link_reset(int low, int phase, real skew);
-    cycles(1);
-    #(skew);
-    link_rst_n = 1'b0;
+  // release a fraction of a cycle after the edge that begins a cycle of the given phase, once low cycles have passed
+  task automatic hold_and_release(int low, int phase, real skew);
     cycles(low);
-    while (dut.phase_ref !== 2'(phase)) cycles(1);
     #(skew);
+    while (ref_phase !== 2'(phase)) begin
+      cycles(1);
+      #(skew);
+    end
+    resets[$].release_edge = cyc;
+    resets[$].release_phase = phase;
+    for (int p = 0; p < 8; p++) ready_first_high[p] = -1;
+    taken = 0;
+    sent = 0;
+    written = 0;
+    released = 1'b1;
     link_rst_n = 1'b1;
   endtask
 
-  int lows [6] = '{32, 33, 47, 64, 35, 100};
-  int phases [6] = '{0, 1, 2, 3, 2, 1};
+  task automatic link_reset(string kind, int low, int phase, real skew);
+    reset_record record;
+    cycles(1);
+    #(skew);
+    record = '{kind: kind, assert_edge: cyc, release_edge: 0, release_phase: 0, lines: taken - written,
+               requests: sent - written, ready_low: -1, ready_high: -1};
+    resets.push_back(record);
+    for (int p = 0; p < 8; p++) ready_last_high[p] = -1;
+    released = 1'b0;
+    link_rst_n = 1'b0;
+    hold_and_release(low, phase, skew);
+  endtask
+
+  function automatic string reset_list();
+    string list = "";
+    foreach (resets[i]) begin
+      list = {list, i == 0 ? "" : ",", $sformatf("%s/%0d/%0d/%0d/%0d/%0d/%0d", resets[i].kind,
+              resets[i].release_edge - resets[i].assert_edge, resets[i].release_phase, resets[i].lines,
+              resets[i].requests, resets[i].ready_low, resets[i].ready_high)};
+    end
+    return list;
+  endfunction
+
+  bit summary_done = 1'b0;
+
+  task automatic summary();
+    if (summary_done) return;
+    summary_done = 1'b1;
+    $display("PHASE SUMMARY level=%s start=%s seed=%0d initial=%s offset=%0d resets=%s %s", LEVEL,
+             four_state ? $sformatf("deposit:%0d", deposit) : "random", seed, initial_state, offset, reset_list(),
+             $sformatf("cycles=%0d compared=%0d checks=%0d mismatches=%0d errors=%0d verdict=%s", cyc, compared, checks,
+                       mismatches, errors, mismatches == 0 && errors == 0 ? "pass" : "FAIL"));
+  endtask
+
+  // reset schedule: power-up, four idle link resets released at each phase, then one with requests in flight
+  int idle_lows [4] = '{32, 33, 47, 64};
   real skews [6] = '{0.05, 0.3, 0.6, 0.9, 0.45, 0.2};
 
   initial begin
+    int first_phase;
+    int waited;
+
     for (int p = 0; p < 8; p++) begin
       slc_hdr[p] = '0;
       slc_line[p] = '0;
@@ -304,32 +545,47 @@ module phase_tb;
       $finish;
     end
 
-    // the first reset aligns every partition, the later ones must leave the phase alone
+    // power-up: link_rst_n is low at the first edge, which is edge 1 of this reset
+    resets.push_back('{kind: "powerup", assert_edge: 0, release_edge: 0, release_phase: 0, lines: 0, requests: 0,
+                       ready_low: -1, ready_high: -1});
+    for (int p = 0; p < 8; p++) ready_last_high[p] = -1;
     repeat (4) @(posedge pclk);
     presetn <= 1'b1;
-    cycles(20 + rnd(4));
-    checking = 1'b1;
-    cycles(20 + rnd(5));
-    #(0.33);
-    link_rst_n = 1'b1;
-    cycles(200);
-    traffic = 1'b1;
-    for (int i = 0; i < 6; i++) begin
-      cycles(150 + rnd(200));
-      link_reset(lows[i], phases[i], skews[i]);
-      if (i == 2) traffic = 1'b0;
-      if (i == 3) traffic = 1'b1;
+    hold_and_release(40 - cyc + rnd(8), rnd(4), skews[5]);
+    cycles(100);
+
+    first_phase = rnd(4);
+    for (int i = 0; i < 4; i++) begin
+      link_reset("idle", idle_lows[i], (first_phase + i) % 4, skews[i]);
+      cycles(60 + rnd(100));
     end
+
+    // mid-traffic: assert while requests sent on d2h_req still wait for their data, and more lines wait behind them
+    traffic = 1'b1;
+    cycles(100);
+    waited = 0;
+    while ((sent - written < 2 || taken - sent < 2) && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited == 2000) fail("no requests in flight for the mid-traffic reset");
+    link_reset("traffic", 32 + rnd(69), rnd(4), skews[4]);
     cycles(300);
-    if (checked_cycles < 1500) fail($sformatf("only %0d cycles checked", checked_cycles));
-    if (errors == 0) $display("PHASE PASS");
-    else $display("PHASE FAIL (%0d errors)", errors);
+    traffic = 1'b0;
+    cycles(100);
+    #0.3;
+
+    if (compared != cyc - ALIGNED + 1) fail($sformatf("%0d cycles compared of %0d", compared, cyc - ALIGNED + 1));
+    foreach (resets[i])
+      if (resets[i].ready_high < 0) fail($sformatf("reset %0d: slice ready never measured", i));
+    summary();
     $finish;
   end
 
   initial begin
-    #200000.0;
+    #20000.0;
     fail("watchdog");
+    summary();
     $finish;
   end
 
