@@ -6,9 +6,11 @@ SIM_PERIOD_NS ?= 0.941
 SIM_RTL = rtl/wbo_pkg.sv $(filter-out rtl/wbo_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard tb/macros/*.sv))
 SIM_BENCH = tb/wbo_tb.sv
 
-# one run per entry; commas separate the plusargs of a run
+# one run per entry; commas separate the plusargs of a run. The last one repeats seed 2 from the random
+# register start (Verilator start 6) that once led the bench to the wrong line of a snooped address.
 BENCH_RUNS = test=workload test=stream2 test=latency test=conflicts test=responses \
-  test=limits test=errors test=resets test=entries test=random,seed=1 test=random,seed=2
+  test=limits test=errors test=resets test=entries test=random,seed=1 test=random,seed=2 \
+  test=random,seed=2,verilator+seed+6,verilator+rand+reset+2
 
 VERILATOR_BIN = $(SIM_DIR)/verilator/wbo_tb
 
@@ -34,6 +36,29 @@ bench: $(VERILATOR_BIN)
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed (logs in $(SIM_DIR)/logs)"; false; fi
 
+# the partition alone, with the top's side of every channel played by the bench
+PART_SIM_RTL = rtl/wbo_pkg.sv rtl/wbo_sync.sv rtl/wbo_clock_gate.sv $(sort $(wildcard rtl/wbo_part*.sv)) \
+  tb/macros/ICGx1_ASAP7_75t_L.sv
+PART_BENCH_RUNS = seed=1 seed=2
+PART_VERILATOR_BIN = $(SIM_DIR)/part_verilator/wbo_part_tb
+
+$(PART_VERILATOR_BIN): $(PART_SIM_RTL) tb/wbo_part_tb.sv tools/sim.mk
+	mkdir -p $(SIM_DIR)/part_verilator
+	verilator --binary --timing -Wno-fatal --top-module wbo_part_tb --build-jobs $(SIM_THREADS) \
+	  -Mdir $(SIM_DIR)/part_verilator/obj -o ../wbo_part_tb $(PART_SIM_RTL) tb/wbo_part_tb.sv \
+	  > $(SIM_DIR)/part_verilator/build.log 2>&1 || { grep -m 20 '%Error' $(SIM_DIR)/part_verilator/build.log; false; }
+
+.PHONY: part-bench
+part-bench: $(PART_VERILATOR_BIN)
+	@mkdir -p $(SIM_DIR)/part_logs; failed=""; \
+	for run in $(PART_BENCH_RUNS); do \
+	  $(PART_VERILATOR_BIN) +$$run +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/part_logs/$$run.log 2>&1; rc=$$?; \
+	  if [ $$rc -eq 0 ] && [ "$$(grep -v "^- " $(SIM_DIR)/part_logs/$$run.log | tail -n 1)" = "BENCH PASS" ]; then verdict=pass; \
+	  else verdict=FAIL; failed="$$failed $$run"; fi; \
+	  printf '%-22s %s  %s\n' $$run $$verdict "$$(grep -h '^partition bench' $(SIM_DIR)/part_logs/$$run.log)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed (logs in $(SIM_DIR)/part_logs)"; false; fi
+
 # every bench run again with +trace, its trace piped into the reference model's checker;
 # a run passes when the checker agrees with every D2H message and the trace reaches its end line
 MODEL_CHECK_RUNS = $(BENCH_RUNS)
@@ -55,9 +80,12 @@ model-check: $(VERILATOR_BIN)
 # the bench has no hierarchical access, so registers start at 0 and the phase reference with them
 POPPY_BENCH_FLAGS = --threads 1 --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/poppy/cache --x-initial 0
 
+# Verilator's start options mean nothing to Poppy, so that run is left out
+POPPY_BENCH_RUNS = $(filter-out %verilator+rand+reset+2,$(BENCH_RUNS))
+
 bench-poppy:
 	@mkdir -p $(SIM_DIR)/poppy/logs; failed=""; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(POPPY_BENCH_RUNS); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
 	  poppy sim $(POPPY_BENCH_FLAGS) --top wbo_tb --seed 1 $(SIM_RTL) $(SIM_BENCH) $$args +period_ns=$(SIM_PERIOD_NS) \
 	    > $(SIM_DIR)/poppy/logs/$$run.log 2>&1; rc=$$?; \
@@ -67,22 +95,37 @@ bench-poppy:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed (logs in $(SIM_DIR)/poppy/logs)"; false; fi
 
-# four-state with the phase reference deposited, then two-state from random starts
-PHASE_RUNS = four=1,seed=1 four=1,seed=2 seed=3 seed=4 seed=5
+# divider phase runs: four-state with each start value of the phase reference deposited, then two-state from
+# random starts. PHASE_EXTRA adds plusargs to every run (+expect_offset=1 must fail them all).
+PHASE_RUNS = four=1,seed=1 four=1,seed=2 four=1,seed=3 four=1,seed=4 seed=5 seed=6 seed=7 seed=8 seed=9 seed=10 \
+  seed=11 seed=12
+PHASE_GATE_RUNS = four=1,seed=1 four=1,seed=2 four=1,seed=3 four=1,seed=4 seed=5 seed=6 seed=7
+PHASE_EXTRA ?=
+PHASE_DIR = $(SIM_DIR)/phase
+PHASE_PART_NETLIST ?= $(BUILD)/wbo_part/final/wbo_part.v
+PHASE_TOP_NETLIST ?= $(BUILD)/wbo_top/final/wbo_top.v
+PHASE_GATE_FILES = $(SCAN_MODELS) rtl/wbo_pkg.sv tb/macros/fakeram7_64x256.sv $(PHASE_PART_NETLIST) $(PHASE_TOP_NETLIST)
 
+# $(call phase_loop,FOLDER,RUNS,FILES,OPTIONS): one log per run, ending with the simulator's exit code.
+# A run passes when that code is 0 and the log holds exactly one summary line, with verdict=pass.
+phase_loop = mkdir -p $(1) && rm -f $(1)/*.log; failed=""; \
+  for run in $(2); do \
+    args="+$$(echo $$run | sed 's/,/ +/g') $(PHASE_EXTRA)"; \
+    seed=$$(echo $$run | sed 's/.*seed=//'); \
+    case $$run in four=*) mode="";; *) mode="--two-state=random:$$seed --two-state-module wbo_top";; esac; \
+    poppy sim --threads 1 --build-threads $(SIM_THREADS) --cache $(1)/cache $(4) $$mode --top phase_tb --seed $$seed \
+      $(3) tb/phase_tb.sv $$args > $(1)/$$run.log 2>&1; rc=$$?; \
+    echo "EXIT CODE $$rc" >> $(1)/$$run.log; \
+    summary=$$(grep '^PHASE SUMMARY ' $(1)/$$run.log); \
+    if [ $$rc -eq 0 ] && [ $$(grep -c '^PHASE SUMMARY ' $(1)/$$run.log) -eq 1 ] && echo "$$summary" | grep -q ' verdict=pass$$'; \
+    then verdict=pass; else verdict=FAIL; failed="$$failed $$run"; fi; \
+    printf '%-16s %s  %s\n' $$run $$verdict "$$(echo "$$summary" | grep -o 'cycles=.*' || echo 'no summary line')"; \
+  done; \
+  if [ -n "$$failed" ]; then echo "failed:$$failed (logs in $(1))"; false; fi
+
+.PHONY: phase-gates phase-report
 phase:
-	@mkdir -p $(SIM_DIR)/phase; failed=""; \
-	for run in $(PHASE_RUNS); do \
-	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
-	  seed=$$(echo $$run | sed 's/.*seed=//'); \
-	  case $$run in four=*) mode="";; *) mode="--two-state=random:$$seed --two-state-module wbo_top";; esac; \
-	  poppy sim --threads 1 --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/phase/cache $$mode --top phase_tb --seed $$seed \
-	    $(SIM_RTL) tb/phase_tb.sv $$args > $(SIM_DIR)/phase/$$run.log 2>&1; rc=$$?; \
-	  if [ $$rc -eq 0 ] && [ "$$(grep -v "^poppy: " $(SIM_DIR)/phase/$$run.log | tail -n 1)" = "PHASE PASS" ]; then verdict=pass; \
-	  else verdict=FAIL; failed="$$failed $$run"; fi; \
-	  printf '%-22s %s\n' $$run $$verdict; \
-	done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed (logs in $(SIM_DIR)/phase)"; false; fi
+	@$(call phase_loop,$(PHASE_DIR)/rtl,$(PHASE_RUNS),$(SIM_RTL))
 
 # four-state, with the phase reference deposited: no control output may be unknown once the resets end
 xcheck:
@@ -138,6 +181,20 @@ scan-part scan-top: scan-%: $(SCAN_MODELS) $(SCAN_DIR)/%.chains tb/scan_tb.sv
 	  printf 'scan %s FAIL %.1f s (log in %s)\n' $* $$(awk "BEGIN { print $$end - $$start }") $(SCAN_DIR)/$*/scan.log; \
 	  grep -v '^poppy: ' $(SCAN_DIR)/$*/scan.log | grep -m 12 -e '^chain [0-9]' -e 'rror'; false; \
 	fi
+
+# the routed netlists with the kit's cell models, without timing
+phase-gates: $(SCAN_MODELS)
+	@$(call phase_loop,$(PHASE_DIR)/gates,$(PHASE_GATE_RUNS),$(PHASE_GATE_FILES),-nospecify +define+GATES)
+
+# both sets of runs, then the report from their logs; a failed or missing run fails the target after the report is written
+PHASE_REPORT ?= doc/phase_report.rst
+
+phase-report:
+	@status=0; $(MAKE) --no-print-directory phase || status=1; $(MAKE) --no-print-directory phase-gates || status=1; \
+	python3 scripts/phase_report.py --target "make phase-report" \
+	  --level rtl $(PHASE_DIR)/rtl "$(PHASE_RUNS)" --level gates $(PHASE_DIR)/gates "$(PHASE_GATE_RUNS)" \
+	  --netlist partition $(PHASE_PART_NETLIST) --netlist top $(PHASE_TOP_NETLIST) -o $(PHASE_REPORT) \
+	  && [ $$status -eq 0 ]
 
 # the cycle of each step from a pull to its first data beat, from a dump of the latency run
 .PHONY: latency-stages
