@@ -1,21 +1,39 @@
 FLAT = $(BUILD)/flat
 FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
+LEVEL_SESSIONS = $(foreach level,wbo_part wbo_top,$(foreach mode,func shift,$(level)_$(mode)_slow $(level)_$(mode)_fast))
+FLAT_VIEWS = $(BUILD)/wbo_part/views
 
-.PHONY: flat flat-inputs flat-timing
+.PHONY: flat flat-inputs flat-timing flat-bad
 
 # each level's netlist and parasitics, sign-off's where it judged the current layout
 flat-inputs:
 	python3 scripts/flat_inputs.py --build $(BUILD) --out $(FLAT) --threads $(THREADS)
 
-# one timing session per mode and corner, up to THREADS at a time
+# one timing session per mode and corner of the flat design, then of each level alone for its exceptions, up to
+# THREADS at a time
 flat-timing: flat-inputs
-	rm -rf $(addprefix $(FLAT)/,$(FLAT_SESSIONS)) && mkdir -p $(addprefix $(FLAT)/,$(FLAT_SESSIONS))
-	printf '%s\n' $(FLAT_SESSIONS) | xargs -P $(THREADS) -I SESSION sh -c '\
-	  FLAT_MODE=$${0%_*} FLAT_CORNER=$${0#*_} FLAT_OUT=$(FLAT)/$$0 FLAT_INPUTS=$(FLAT)/inputs.tcl \
-	  sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(FLAT)/$$0/session.log 2>&1 || \
-	  { echo "$$0 failed:"; grep -v ^Warning $(FLAT)/$$0/session.log | tail -5; exit 1; }' SESSION
+	rm -rf $(addprefix $(FLAT)/,$(FLAT_SESSIONS) $(LEVEL_SESSIONS))
+	printf '%s\n' $(FLAT_SESSIONS) $(LEVEL_SESSIONS) | \
+	  xargs -P $(THREADS) -I SESSION scripts/timing_session.sh SESSION $(FLAT) $(FLAT_VIEWS)
 
 # the path group document, then the verdict on slack, insertion and skew
 flat: flat-timing
-	python3 scripts/path_groups.py --runs $(FLAT) --sdc constraints/wbo_flat.func.sdc --out doc/path_groups.rst
+	python3 scripts/path_groups.py --runs $(FLAT) --views $(FLAT_VIEWS) --out doc/path_groups.rst
 	python3 scripts/flat_check.py --runs $(FLAT)
+
+# the check on two bad copies of the functional constraints at the slow corner, which must fail it: clk_link cut
+# to 800 ps must fail setup, and registers clocked late must fail skew
+FLAT_BAD = $(FLAT)/bad
+flat-bad: flat-inputs
+	rm -rf $(FLAT_BAD) && mkdir -p $(FLAT_BAD)/period $(FLAT_BAD)/skew
+	sed 's/^create_clock -name clk_link -period 941 /create_clock -name clk_link -period 800 /' \
+	  constraints/wbo_flat.func.sdc > $(FLAT_BAD)/period.sdc
+	grep -q 'clk_link -period 800 ' $(FLAT_BAD)/period.sdc
+	cat constraints/wbo_flat.func.sdc tests/cases/flat_skew_bad.sdc > $(FLAT_BAD)/skew.sdc
+	printf '%s\n' period skew | xargs -P $(THREADS) -I CASE sh -c \
+	  'FLAT_SDC=$(FLAT_BAD)/CASE.sdc FLAT_INPUTS=$(FLAT)/inputs.tcl scripts/timing_session.sh func_slow $(FLAT_BAD)/CASE'
+	! python3 scripts/flat_check.py --runs $(FLAT_BAD)/period --sessions func_slow > $(FLAT_BAD)/period/check.txt
+	grep -E '^MISS func_slow: group clk_(link|trk|slc) has [0-9]+ failing endpoints' $(FLAT_BAD)/period/check.txt
+	! python3 scripts/flat_check.py --runs $(FLAT_BAD)/skew --sessions func_slow > $(FLAT_BAD)/skew/check.txt
+	grep -E '^MISS func_slow: skew -?[0-9.]+ ps between .* is over 100 ps' $(FLAT_BAD)/skew/check.txt
+	tail -n 1 $(FLAT_BAD)/period/check.txt $(FLAT_BAD)/skew/check.txt

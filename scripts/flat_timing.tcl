@@ -5,6 +5,8 @@ file mkdir $out
 source $::env(FLAT_INPUTS)
 
 source flow/lib/kit.tcl
+source scripts/exception_cover.tcl
+source scripts/pair_skew.tcl
 suppress_msg 1212 1010
 
 # cells at one corner, and the SRAM's typical view, derated in the constraints
@@ -46,8 +48,13 @@ if {[llength $missing]} {
   error "[llength $missing] drivers have no parasitics: [lrange $missing 0 9]"
 }
 
+# a copy of the constraints can stand in for the committed ones
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/wbo_flat.$mode.sdc"}]
 set ::clock_tree_built 1
-read_sdc constraints/wbo_flat.$mode.sdc
+exception_cover::install
+read_sdc $sdc
+set exceptions [exception_cover::cover]
+exception_cover::apply
 
 set clocks [lmap clock [all_clocks] { get_name $clock }]
 set record [open $out/flat.json w]
@@ -118,60 +125,24 @@ foreach clock $domains {
 puts $record "\"insertion\": {[join $insertion {, }]},"
 flush $record
 
-# pairs of the link clock and its divided clocks, with the skew between the registers that exchange data: the
-# capture register's clock arrival less the launch register's, each midway between early and late; the clock
-# gates' enable checks are left out, since a gate stands at the root of its branch
-proc midway {pin clock} {
-  global midway
-  set name [get_full_name $pin]
-  if {![info exists midway($name,$clock)]} {
-    set times [latency $pin $clock]
-    set midway($name,$clock) [expr {[llength $times] ? ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 : ""}]
-  }
-  return $midway($name,$clock)
-}
-proc clock_pin {pin} {
-  global clock_pin
-  set cell [get_cells -of_objects $pin]
-  set name [get_full_name $cell]
-  if {![info exists clock_pin($name)]} {
-    set clock_pin($name) ""
-    foreach other [get_pins -of_objects $cell] {
-      if {[get_property $other lib_pin_name] in {CLK clk}} { set clock_pin($name) $other }
-    }
-  }
-  return $clock_pin($name)
+# every ordered pair of clocks, with the forwarded slice clocks taken together as clk_slcN
+set sets {}
+foreach clock $clocks {
+  dict lappend sets [regsub {^clk_slc[0-9]+$} $clock clk_slcN] $clock
 }
 set pairs {}
-foreach from $domains {
-  foreach to $domains {
+foreach from [dict keys $sets] {
+  foreach to [dict keys $sets] {
     set fields {}
+    set launch [get_clocks [dict get $sets $from]]
+    set capture [get_clocks [dict get $sets $to]]
     foreach {check delay} {setup max hold min} {
-      set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
-        -group_path_count $many -endpoint_path_count 1 -sort_by_slack]
-      set skew 0.0
-      set between {}
-      foreach end $ends {
-        if {![$end is_check]} continue
-        set launch [clock_pin [[[$end path] start_path] pin]]
-        set strobe [$end target_clk_path]
-        if {$strobe eq "NULL"} continue
-        set capture [$strobe pin]
-        if {$launch eq "" || [string match ICG* [get_property [get_cells -of_objects $capture] ref_name]]} continue
-        set early [midway $launch $from]
-        set late [midway $capture $to]
-        if {$early eq "" || $late eq ""} continue
-        if {abs($late - $early) > abs($skew)} {
-          set skew [expr {$late - $early}]
-          set between [list [get_full_name $launch] [get_full_name $capture]]
-        }
-      }
-      set text [summary $ends]
-      lappend fields "\"$check\": [string range $text 0 end-1], \"skew\": [format %.1f $skew],\
-        \"skew_pins\": \[\"[lindex $between 0]\", \"[lindex $between 1]\"\]\}"
+      set ends [find_timing_paths -from $launch -to $capture -path_delay $delay -group_path_count $many \
+        -endpoint_path_count 1 -sort_by_slack]
+      lappend fields "\"$check\": [summary $ends]"
       if {[llength $ends]} {
-        report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -group_path_count 1 \
-          -fields {slew cap fanout} -digits 1 >> $out/pairs.rpt
+        report_checks -from $launch -to $capture -path_delay $delay -group_path_count 1 -fields {slew cap fanout} \
+          -digits 1 >> $out/pairs.rpt
       }
     }
     lappend pairs "\"$from>$to\": {[join $fields {, }]}"
@@ -180,33 +151,28 @@ foreach from $domains {
 puts $record "\"pairs\": {[join $pairs ",\n  "]},"
 flush $record
 
-# clock pairs of the paths that each exception covers, read from the start and end of its reported paths
-set channel [open constraints/wbo_flat.$mode.sdc]
-set lines [split [read $channel] \n]
-close $channel
-set exceptions {}
-set number 0
-foreach line $lines {
-  incr number
-  if {![regexp {^set_(false_path|multicycle_path|max_delay|min_delay)\M} $line]} continue
-  set spec {}
-  foreach {whole option value} [regexp -all -inline {(-from|-to|-through) (\[[^]]*\])} $line] {
-    lappend spec $option [eval [string range $value 1 end-1]]
-  }
-  set found {}
-  foreach delay {max min} {
-    set command [list report_checks {*}$spec -path_delay $delay -unconstrained -group_path_count 200 -endpoint_path_count 1]
-    with_output_to_variable text $command
-    foreach {whole launch capture} [regexp -all -inline {Startpoint: \S+\s+\(([^)]*)\)\s+Endpoint: \S+\s+\(([^)]*)\)} $text] {
-      set launch [expr {[regexp {clocked by (\S+)} $launch -> clock] ? $clock : "none"}]
-      set capture [expr {[regexp {clocked by (\S+)} $capture -> clock] ? $clock : "none"}]
-      dict incr found "$launch>$capture"
-    }
-  }
-  set counts [lmap {pair count} $found { format {"%s": %d} $pair $count }]
-  lappend exceptions [format {{"line": %d, "pairs": {%s}}} $number [join $counts {, }]]
+# skew over every pair of registers that exchange data, each pair's worst read again off the timer's paths
+lassign [pair_skew] registers skew_domains skews order_errors
+set fields {}
+dict for {domain figures} $skew_domains {
+  lassign $figures clock count low high early late
+  lappend fields $domain [json::write object clock [json::write string $clock] registers $count \
+    min [format %.1f $low] max [format %.1f $high] spread [format %.1f [expr {$high - $low}]] \
+    early [format %.1f $early] late [format %.1f $late]]
 }
-puts $record "\"exceptions\": \[[join $exceptions ",\n  "]\]\}"
+set domains_json [json::write object {*}$fields]
+set fields {}
+dict for {pair figures} $skews {
+  lassign $figures count most least skew launch capture data
+  lappend fields $pair [json::write object endpoints $count skew [format %.1f $skew] most [format %.1f $most] \
+    least [format %.1f $least] launch [json::write string $launch] capture [json::write string $capture] \
+    data [json::write string $data] path_skew [path_skew $launch $capture $data]]
+}
+puts $record "\"skew\": [json::write object registers $registers order_errors $order_errors \
+  domains $domains_json pairs [json::write object {*}$fields]],"
+flush $record
+
+puts $record "\"exceptions\": $exceptions\}"
 flush $record
 close $record
 
