@@ -41,15 +41,24 @@ requested. A copy of the bench with the old decision, built in a scratch folder,
     cycle 2295 [conflicts/same_line_open] no request for the line taken after the snoop: line 34 ...
     cycle 2316 [conflicts/same_line_open] pull data uqid 0b6 carries line 34 (...), the pull was for line 33 (...)
 
-================================================ ======================= =========================
-run                                              old decision            new decision
-================================================ ======================= =========================
-``test=random +seed=2``, Verilator start 6        fails in cycle 1104     passes, model check of
-                                                                         5,111 messages passes
-``test=random``, seeds 1 to 5, starts 1 to 12     59 of 60 pass           60 of 60 pass
-``test=conflicts``, case ``same_line_open``       fails in cycle 2295     passes
-``make bench`` / ``make model-check``             11 of 11                12 of 12 / 12 of 12
-================================================ ======================= =========================
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - old decision
+     - new decision
+   * - ``test=random +seed=2``, Verilator start 6
+     - fails in cycle 1104
+     - passes, model check of 5,111 messages passes
+   * - ``test=random``, seeds 1 to 5, starts 1 to 12
+     - 59 of 60 pass
+     - 60 of 60 pass
+   * - ``test=conflicts``, case ``same_line_open``
+     - fails in cycle 2295
+     - passes
+   * - ``make bench`` / ``make model-check``
+     - 11 of 11
+     - 12 of 12 / 12 of 12
 
 One case stays open. When at most one other request of the partition has gone out since the snoop and no
 line taken after it has been requested, the specification still allows both outcomes (the snooped line may

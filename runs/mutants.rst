@@ -12,15 +12,33 @@ The three survivors of that round were then answered as well, in the bench, with
 with one statement added to the specification. The last three rows come from
 ``signoff run ... --only design,bench,mutants,coverage`` after those changes.
 
-================================= =================== =============== ===============
-Level                             mutants, all        control         lines/branches
-================================= =================== =============== ===============
-wbo_part, first round             23/30 then 29/30    17/20 then 19/20 100% / 99.5%
-wbo_top, first round              27/30 then 29/30    19/20 then 20/20 100% / 98.8%
-wbo_part, top-level bench only    28/30               19/20           100% / 99.5%
-wbo_part, with partition bench    29/30               19/20           100% / 99.5%
-wbo_top                           30/30               20/20           100% / 98.8%
-================================= =================== =============== ===============
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - mutants, all
+     - control
+     - lines/branches
+   * - wbo_part, first round
+     - 23/30 then 29/30
+     - 17/20 then 19/20
+     - 100% / 99.5%
+   * - wbo_top, first round
+     - 27/30 then 29/30
+     - 19/20 then 20/20
+     - 100% / 98.8%
+   * - wbo_part, top-level bench only
+     - 28/30
+     - 19/20
+     - 100% / 99.5%
+   * - wbo_part, with partition bench
+     - 29/30
+     - 19/20
+     - 100% / 99.5%
+   * - wbo_top
+     - 30/30
+     - 20/20
+     - 100% / 98.8%
 
 The partition bench row was run from a scratch copy of the partition's sign-off configuration that names
 ``tb/wbo_part_tb.sv`` as an extra bench, as the project's configuration now does. Both partition rows
@@ -50,8 +68,27 @@ every extra load meets a slot that is free or already allocated, and a fill load
 the mutant. In a link reset, stale toggles can make a slot look waiting, but the table, the snoop compare and
 its results are held in reset until the toggles are cleared. A scratch copy of the RTL with the mutant and a watch
 on every waiting slot ran all bench runs, 24 random starts and both partition runs: the mutant changed slots
-thousands of times and never a waiting one outside a reset. This is left to an equivalence proof with a longer
-limit.
+thousands of times and never a waiting one outside a reset.
+
+Two equivalence runs of the mutant (``tests/cases/slot_kind_mutant.patch``, synthesized) against the RTL, both
+from the partition's reset with the registers free, did not decide it, so it stays a survivor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Limit
+     - Outcome
+   * - partition alone, every input free
+     - 5,400 s
+     - a difference at ``req_opcode[0]`` in frame 109; the trace toggles ``rst_n`` for single cycles and drives ``phase_mark`` at random, which the interface excludes
+   * - partition inside ``tests/cases/wbo_part_env.sv``, which gives it the top's phase mark and link resets of
+       at least 40 cycles
+     - 3,600 s
+     - no answer after 2,660 s: no relation between the registers was found
+
+The argument above holds only with the interface's phase mark and resets, which the first run shows, and the
+second run found no proof within its limit.
 
 Status sample time. The mutant inverts ``req_seen_q``, so the status side takes the value on the second cycle of
 the synchronized request and again in every cycle until the request falls, and pclk can take a value that is
