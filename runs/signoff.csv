@@ -2,32 +2,32 @@ name,figure,value
 wbo_part,bench_link_gbps,34.01
 wbo_part,bench_pull_to_data_cycles,12
 wbo_part,bench_slice_gbps,17
-wbo_part,cell_area_um2,4263.12
+wbo_part,cell_area_um2,3993.42
 wbo_part,core_area_um2,6014.4
 wbo_part,die_area_um2,6377.03
 wbo_part,excepted_endpoints,0
 wbo_part,exceptions,2
-wbo_part,hold_slack_ns,0.011957
+wbo_part,hold_slack_ns,0.003806
 wbo_part,period_ns,0.941
-wbo_part,power_mw,5.30498
-wbo_part,setup_slack_ns,0.355332
+wbo_part,power_mw,5.23955
+wbo_part,setup_slack_ns,0.367201
 wbo_part,synth_cells,25014
 wbo_part,timed_endpoints,20952
-wbo_part,wire_length_um,201297
+wbo_part,wire_length_um,195593
 wbo_top,bench_link_gbps,34.01
 wbo_top,bench_pull_to_data_cycles,12
 wbo_top,bench_slice_gbps,17
-wbo_top,cell_area_um2,1657.79
+wbo_top,cell_area_um2,1598.78
 wbo_top,core_area_um2,89653.5
 wbo_top,die_area_um2,89932.8
 wbo_top,excepted_endpoints,9312
 wbo_top,exceptions,18
-wbo_top,hold_slack_ns,0.004676
+wbo_top,hold_slack_ns,0.005835
 wbo_top,max_delays_ns,0.941
 wbo_top,multicycles,7
 wbo_top,period_ns,0.941
-wbo_top,power_mw,97.0177
-wbo_top,setup_slack_ns,0.091874
+wbo_top,power_mw,96.3464
+wbo_top,setup_slack_ns,0.080939
 wbo_top,synth_cells,6689
 wbo_top,timed_endpoints,20996
-wbo_top,wire_length_um,440517
+wbo_top,wire_length_um,440454
