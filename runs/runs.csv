@@ -10,3 +10,9 @@ top-pitch,2161e78,wbo_top,GDS + whole sign-off,25,,,517.21x173.88,,,,,0,0,FAIL: 
 top-stitch,25385e3,wbo_top,GDS + whole sign-off,25,,,517.21x173.88,,91.9,0,,0,0,FAIL: electrical (one slew pin at 352 ps)
 top-eco,8b4df43,wbo_top,GDS + ECO + whole sign-off,25,14353,,517.21x173.88,72.8,91.9,0,4.7,0,0,SIGNOFF PASS (top-closing.rst)
 flat,8b4df43,both,flat timing,25,,,,,91.9,0,4.7,,,FLAT PASS; skew 81.6 ps; insertion 385 ps clk_link 386 ps divided
+hold-baseline,1a9bea6,both,GDS (flow rebuild),25,30550 / 14369,4263.1,,70.9,,,,,,hold buffers 4065 a partition and 1142 at the top (hold-buffers.rst)
+part-hold-first,cc1d954,wbo_part,GDS + whole sign-off,25,27058,3993.4,55.84x114.21,66.4,367.2,0,3.8,0,0,FAIL: record only; 573 hold buffers
+top-hold-first,cc1d954,wbo_top,GDS + ECO + whole sign-off,25,13543,,517.21x173.88,,80.9,0,5.8,0,0,FAIL: lock (shift slice entry) exceptions (constraints edited during the run) levels record
+part-record,32c461a,wbo_part,whole sign-off --record,25,27058,3993.4,55.84x114.21,66.4,367.2,0,3.8,0,0,SIGNOFF PASS (layout from a clean checkout at cc1d954)
+top-record,32c461a,wbo_top,whole sign-off --record,25,13543,,517.21x173.88,,80.9,0,5.8,0,0,SIGNOFF PASS (layout from a clean checkout at cc1d954)
+flat-release,fd3a905,both,flat timing,25,,,,,80.9,0,3.8,,,FLAT PASS; pair skew 80.3 ps; insertion 381 ps clk_link 383 ps divided
