@@ -1,0 +1,425 @@
+======================
+Jacana-WBO integration
+======================
+
+Jacana-WBO is delivered as one hard block, ``wbo_top``, in the ASAP7 kit. It sits between the eight L2
+slices, which reach it on its north edge, and the CXL link layer and the APB bus, which reach it at the
+center of its south edge. It has one supply pair, VDD and VSS, taken from M7 straps over the whole die.
+The behaviour at the ports is specified in the Jacana-WBO interface and the structure in the Jacana-WBO
+plan.
+
+Instantiation
+=============
+
+``wbo_top`` has no parameters. It contains the blocks below, and every other instance in its netlist is a
+standard cell of the kit.
+
+================================= ================== ====================================================
+instance                          module             content
+================================= ================== ====================================================
+``u_part0`` to ``u_part7``        ``wbo_part``       one hardened partition layout, placed eight times in
+                                                     R0, with ``ENTRIES`` = 25 fixed in the layout
+``u_ram0`` to ``u_ram7``          ``wbo_line_ram``   the wrapper of one ``fakeram7_64x256`` SRAM macro
+``u_reset``, ``u_phase``          ``wbo_top_*``      link reset synchronizer and pipeline, phase reference
+``u_req_arb``, ``u_data_arb``     ``wbo_top_*``      request and data arbiters over the partitions
+``u_rsp_in``, ``u_snoop``         ``wbo_top_*``      H2D response fan-out, snoop queue and response merge
+``u_apb``, ``u_status``           ``wbo_top_*``      APB registers and the status read handshake
+``u_config_sync``                 ``wbo_sync``       two-stage synchronizer of ``CONFIG`` into clk_link
+================================= ================== ====================================================
+
+The RTL of the block, for chip simulation, is the file list of the design description of ``wbo_top``. In the
+RTL ``scan_out`` is tied to 0. Only the netlists carry the scan chains.
+
+Outline and pins
+================
+
+The outline is 517.212 x 173.880 um (89,933 um², aspect ratio 2.97), with its origin at the lower left. These
+are the figures of the routed top of release 1.0 and of its whole sign-off run recorded in
+``runs/signoff.csv``, within the outline limit of
+90,000 um². The eight partitions stand in a row along the north edge at a pitch of 65.664 um, partition N at
+x = 0.864 + 65.664 N um, with their lower edges about 56.8 um above the origin. The SRAMs stand in a band
+along the south edge, each under its partition, with the column logic beside them. The standard-cell rows
+(0.27 um, site 0.054 um) run the whole width and stop one row short of the north and south edges, so that
+the grid ends clear of the pins there.
+
+Pins stand on the north and south edges only. The table is listed from the routed top of release 1.0.
+
+======= ====== ====== ============================================================================
+edge    layer  pins   place (x from the west edge)
+======= ====== ====== ============================================================================
+north   M3     4,632  579 for each slice, on the M3 tracks of partition N's own slice pins and straight
+                      above them, from 2.853 um (``slc0_hdr[0]``) to 514.341 um (``slc7_valid``),
+                      ``clk_slcN`` among them near the middle of its partition
+south   M5     226    ``clk_link`` at x = 258.588 um, ``scan_en``, the scan ports and part of the
+                      CXL channels, between x = 232.140 and 284.364 um
+south   M3     374    ``pclk``, ``presetn``, ``link_rst_n``, the APB port and the rest of the CXL
+                      channels, between x = 232.137 and 284.409 um
+east    none
+west    none
+======= ====== ====== ============================================================================
+
+The slice pins of slice N run from west to east in this order: ``slcN_hdr[0]`` to ``[63]``,
+``slcN_line[0]`` to ``[224]``, ``clk_slcN``, ``slcN_line[225]`` to ``[511]``, ``slcN_ready``,
+``slcN_valid``. Their spacing is about 90 nm on average, two and a half M3 tracks. On the south edge the
+pin placer chooses M3 or M5 for each pin. It keeps ``d2h_data_payload``, ``d2h_req_addr``,
+``h2d_req_addr``, ``apb_pwdata``, ``apb_prdata``, ``scan_in`` and ``scan_out`` each in bit order, and
+places the rest freely in the range. The LEF abstract of the hand-off gives every pin's exact shape.
+
+Layers and keep-outs
+--------------------
+
+The block uses every layer from M1 to M7 across its whole outline, and the chip must route over it on M8 and
+M9 only. Over the partitions, which route on M1 to M6, the top uses M7 alone.
+
+======= ======================================================================= =====================
+layer   use inside the block                                                    chip over the block
+======= ======================================================================= =====================
+M1, M2  cell pins, supply rails and M2 signal routing                           no
+M3, M4  signal routing and the M3 pins, blocked over each SRAM                  no
+M5, M6  signal routing, supply straps and the M5 pins                           no
+M7      top signal routing, and the supply straps that are the block's pins     no
+M8, M9  not used                                                                routing and supply
+======= ======================================================================= =====================
+
+The block sets no halo of its own outside the outline. Every row ends in an end cap at the east and west
+edges, and the pins lie at the outline, so the chip reaches each pin from outside on the pin's own layer.
+The north edge is dense. Each slice must bring its 579 wires to a 52 um stretch of M3 pins above its
+partition, so a slice is best placed straight north of its partition, in slice order from west to east.
+
+Clocks
+======
+
+=============== ========== ====================== ========== =========================================
+clock           pin        functional period      shift      setup and hold uncertainty (functional)
+=============== ========== ====================== ========== =========================================
+``clk_link``    south, M5  941 ps                 10 ns      28.3 ps and 10 ps
+``clk_slcN``    north, M3  3,764 ps, output       10 ns      113 ps and 10 ps
+``pclk``        south      10 ns                  10 ns      300 ps and 10 ps
+=============== ========== ====================== ========== =========================================
+
+In shift every clock has 300 ps of setup uncertainty and 10 ps for hold.
+
+clk_link
+--------
+
+clk_link comes from the chip PLL to the pin at the center of the south edge. Inside, one balanced tree
+serves the top's registers and the eight partition clock pins at the middle of each partition's south edge,
+and the top's registers are balanced with the partition leaves. The flat timing run on the layouts of
+release 1.0 (the row "flat-release" of the table of runs, and the Jacana-WBO clock path groups) measured a
+clk_link insertion of 381 ps and 383 ps for the divided clocks at the slow corner, against limits of 595 ps and
+715 ps. Over every pair of registers that exchange data the largest skew was 80.3 ps, an SRAM clock ahead of
+the partition register that drives it, and 32.6 ps between clk_link and a divided clock, within the 100 ps
+limit. The chip's clock tree must treat the ``clk_link`` pin as a sink that
+carries this insertion, so that the link layer's registers are clocked with the block's port registers.
+
+clk_slcN
+--------
+
+Each partition divides clk_link in its own clock gate and drives the result out as ``clk_slcN``, taken from
+the nearest leaf of its clk_slc tree through a port buffer. The clock rises once in every four clk_link
+cycles, at the clk_link edges that begin cycles with phase 0, and is high only for the high half of that
+clk_link cycle, about 470 ps. Only its rising edge may be used.
+
+Slice N must launch ``slcN_valid``, ``slcN_hdr`` and ``slcN_line`` and capture ``slcN_ready`` on the
+rising edge of ``clk_slcN`` as received from the block. The slice port's budgets count from that edge at the
+block's pin, 1.5 ns each way of the 3,764 ps period. The slice's own clock tree from the pin is part of its
+share. The minimum delays are 0, so the slice must hold its outputs past the ``clk_slcN`` edge at the pin,
+and its own registers must meet hold for a ``slcN_ready`` that can change from that edge on.
+
+Phase reference
+---------------
+
+The top holds ``phase_ref``, a 2-bit count of clk_link edges without reset, and sends each partition
+``phase_mark``, high in the cycles with ``phase_ref`` = 3. A partition aligns its divider to the mark while
+its reset is held, so after the first link reset all eight ``clk_slcN`` rise at the same clk_link edges, and
+later resets do not move them. Neither ``phase_ref`` nor ``phase_mark`` reaches a pin. The chip sees the
+phase only through the ``clk_slcN`` pins, and it is defined only after the first link reset (see Power-up).
+
+pclk
+----
+
+pclk is the APB clock, 10 ns, asynchronous to clk_link. Every crossing between the two passes a two-stage
+synchronizer or a request and acknowledge handshake, so the chip needs no relation between their sources.
+
+Scan shift
+----------
+
+In shift mode ``scan_en`` is high, clk_link and pclk run at 10 ns (100 MHz), and both clock gates of every
+partition are held open, so ``clk_slcN`` carries clk_link itself. ``scan_en`` is static in each mode. It
+must be low in functional operation and must settle before the first shift edge.
+
+Resets
+======
+
+``link_rst_n`` is asynchronous at the pin and active low. The block synchronizes it in two stages at edges 1
+and 2, loads its own link-domain reset at edge 3 and the partitions' resets at edge 4, counted from the last
+clk_link edge before the pin changes. It must stay low for at least 32 clk_link cycles with clk_link running.
+From cycle 4 after assertion no D2H valid and no H2D credit output is high, and from cycle 9 ``slcN_ready``
+is low (cycle 12 in the first reset after power-up). In silicon the synchronizer can resolve one cycle later,
+which delays every cycle number here by one.
+
+``presetn`` is the APB reset, active low and synchronous to pclk. It is used without a synchronizer, so it
+must meet pclk's setup and hold at the pin (its budget is under Port budgets), and it must stay low for at
+least 2 pclk cycles. It resets ``CONFIG`` to 0xFF and the pclk side of the crossings only, and leaves link
+traffic running.
+
+The two resets are independent, and the Jacana-WBO interface, section Resets, gives what each one alone does
+to traffic in flight. Both are needed after power-up and after a scan shift. After a shift, edge 1 is the
+first clk_link edge after ``scan_en`` falls, and clk_link must be back at 941 ps.
+
+Power-up
+--------
+
+At power-up every flop holds an arbitrary value, ``phase_ref`` included. ``link_rst_n`` must be low at the
+first clk_link edge, which counts as edge 1 of the first reset, and clk_link must run through the reset.
+
+=================================================== ==========================================================
+output                                              in the first reset after power-up
+=================================================== ==========================================================
+``d2h_*``, ``h2d_rsp_crd``, ``h2d_req_crd``         arbitrary up to cycle 3, then no valid and no credit
+                                                    return
+``clk_slcN``                                        arbitrary phase until its partition aligns at edge 8 at
+                                                    the latest, then rising at phase 0 edges, the first by
+                                                    edge 12
+``slcN_ready``                                      arbitrary until the first ``clk_slcN`` rising edge from
+                                                    edge 6 on, so low from cycle 12
+``apb_pready``, ``apb_prdata``, ``apb_pslverr``     arbitrary until a pclk edge samples ``presetn`` low
+``scan_out``                                        meaningful only in shift
+=================================================== ==========================================================
+
+Every output other than ``scan_out`` is therefore defined from cycle 12 of the first reset, and the APB
+outputs once ``presetn`` has been sampled low.
+
+Credits after a link reset
+--------------------------
+
+The link reset clears the credit state of both sides of every CXL channel, so the link layer must reset its
+own credit state with it. Cycles count from the last clk_link edge before ``link_rst_n`` rises.
+
+==================================== =================================================================
+port                                 first use after release
+==================================== =================================================================
+``d2h_*_crd``                        counted from cycle 3. The link layer must return no D2H credit
+                                     before cycle 16 of its own release.
+``h2d_rsp_crd``, ``h2d_req_crd``     first return in cycle 24 (``CRD_START``), then one per cycle while
+                                     owed, 4 on each channel. The link layer must count returns from
+                                     cycle 16 of its own release at the latest.
+``h2d_rsp_*``, ``h2d_req_*``         from cycle 25, on the first credit
+``d2h_*`` messages                   a credit returned in cycle c can be spent from cycle c+2, and the
+                                     first request is on ``d2h_req`` in cycle c+4 at the earliest
+``slcN_ready``                       high by cycle 20
+``STATUS[0]``                        clears within 3 pclk cycles after edge 3
+==================================== =================================================================
+
+The block's and the link layer's releases may resolve up to 4 clk_link cycles apart. These cycle numbers keep
+at least 4 more cycles of margin in both directions, so no credit is lost.
+
+Port budgets
+============
+
+A budget is the share of the clock period that lies outside the block. The CXL and APB budgets count from the
+mean clock arrival at the block's own port registers, which share one clock branch for each interface. The
+slice budgets count from ``clk_slcN`` at the block's pin. Every minimum delay is 0. Times are in ps.
+
+Functional mode:
+
+============================================== ================== ====== ====== ==================
+ports                                          clock, reference   in     out    left inside
+============================================== ================== ====== ====== ==================
+``h2d_*`` inputs, ``d2h_*_crd``                clk_link, mean     425           488
+``d2h_*`` outputs, ``h2d_*_crd``               clk_link, mean            470    443
+``slcN_valid``, ``slcN_hdr``, ``slcN_line``    clk_slcN, pin      1,500         2,151
+``slcN_ready``                                 clk_slcN, pin             1,500  2,151
+``apb_*`` inputs, ``presetn``, ``scan_in[35]`` pclk, mean         5,000         4,700
+``apb_*`` outputs, ``scan_out[35]``            pclk, mean                5,000  4,700
+``scan_in[34:0]``, ``scan_out[34:0]``          clk_link, mean     470    470    idle in this mode
+``link_rst_n``                                 none               941           bound to the first
+                                                                                synchronizer stage
+``scan_en``                                    static                           held at 0
+============================================== ================== ====== ====== ==================
+
+Shift mode, with every clock at 10 ns:
+
+=============================================== ================= ====== ======
+ports                                           clock, reference  in     out
+=============================================== ================= ====== ======
+every clk_link port, ``scan_*[34:0]`` included  clk_link, mean    5,000  5,000
+slice ports                                     clk_slcN, mean    5,000  5,000
+``apb_*``, ``presetn``, scan bit 35             pclk, mean        5,000  5,000
+``scan_en``                                     static                   held at 1
+=============================================== ================= ====== ======
+
+The chip's constraints must match the block's as follows.
+
+* Create clk_link at 941 ps (10 ns in shift) and pclk at 10 ns at the block's pins, and ``clk_slcN`` as a
+  generated clock on each ``clk_slcN`` output, ``-edges {1 2 9}`` of clk_link in functional mode and
+  ``-divide_by 1`` in shift, as the block's constraints do.
+* Keep each outside path within its budget, counted as in the table, and meet hold outside the block with
+  the minimum delays at 0.
+* The block was timed with every input driven by a ``BUFx4_ASAP7_75t_L`` and every output loaded with 4 fF.
+  A heavier load must be timed with the block's Liberty views.
+* Uncertainty and derates must be no smaller than the block's, which are the values in the clock table
+  above, 5% early and late on cells and nets, and 10% on the SRAM, whose view is typical only.
+* Timed flat, the chip must keep the block's exceptions below. A false path or an asynchronous clock group
+  between clk_link and pclk would remove the crossings' bound.
+
+Exceptions
+----------
+
+The block's constraints carry these exceptions, each with its reason in the constraint file. The top's whole
+sign-off run recorded in ``runs/signoff.csv`` counts 18 exceptions over 9,312 endpoints.
+
+==================================================== ================ ====================================
+exception                                            modes            reason
+==================================================== ================ ====================================
+``set_case_analysis`` on ``scan_en``, 0 or 1         both             selects the functional or the scan
+                                                                      input of every scan flop, and in
+                                                                      shift holds every clock gate open
+``set_multicycle_path -setup 4`` and ``-hold 3``     functional, top  the partition's timing view presents
+between each ``clk_slcN`` and clk_link, both ways                     its slice registers on clk_link, but
+                                                                      they launch and capture only at
+                                                                      clk_slc edges, every fourth edge
+``set_max_delay 941 -ignore_clock_latency`` and      both             ``link_rst_n`` is asynchronous and
+``set_false_path -hold`` from ``link_rst_n``                          enters a two-stage synchronizer
+``set_max_delay 941 -ignore_clock_latency`` and      both             pclk and clk_link are asynchronous,
+``set_false_path -hold`` between clk_link and pclk,                   and every crossing passes a
+both ways                                                             synchronizer or a handshake
+==================================================== ================ ====================================
+
+The multicycle paths are needed only where the partition is read as its view. The flat constraints read the
+slice registers on clk_slc and leave them out. In the flat shift constraints the case analysis is set on the
+scan enables of the scan flops instead of the port, because the timer passes no rising edge through a clock
+gate whose test enable is tied high. The flat timing run found that no exception covers a path between
+clk_link, clk_trk and clk_slc (Jacana-WBO clock path groups, section Exceptions).
+
+Power
+=====
+
+The supply pins are the top's M7 straps, VDD and VSS in pairs that run north to south over the whole core.
+The chip's grid joins them from M8 with V7 vias, anywhere along the straps.
+
+========= ======= ========== ====== ======= ====== ====== ==============================================
+level     layer   direction  width  spacing pitch  offset where
+========= ======= ========== ====== ======= ====== ====== ==============================================
+top       M7      vertical   0.544  0.256   7.296  1.864  whole die, the supply pins, nine pairs to a
+                                                          partition pitch
+top       M6      horizontal 0.288  0.096   5.4    0.513  band, channel and the strip above
+top       M5      vertical   0.12   0.072   5.4    0.3    band, channel and the strip above
+top       M5      vertical   0.12   0.072   5.4    1.0    over each SRAM, to its M4 supply stripes
+top       M1, M2  rails      0.018                        standard-cell rows
+partition M6      horizontal 0.288  0.096   5.4    0.513  the partition's supply pins, joined by the
+                                                          top's M7 straps
+partition M5      vertical   0.12   0.072   5.4    0.3    whole partition
+partition M1, M2  rails      0.018                        standard-cell rows
+========= ======= ========== ====== ======= ====== ====== ==============================================
+
+Sizes are in um, and each offset is from the core's lower left corner. The V6 arrays to M7 stand at a cut
+pitch of 0.08 um.
+
+The static IR-drop limit of 3% is shared between the two levels, 1.5% each (10.5 mV at 0.7 V), because a
+partition's drop adds to the top's drop at its pins. The partition's figure counts from its M6 pins and the
+top's from the M7 pins, so the drop of the chip's own grid down to the M7 pins is outside this budget.
+
+========== ======= ========== ==================================================
+level      limit   measured   run
+========== ======= ========== ==================================================
+partition  1.5%    0.334%     whole sign-off, ``part-record`` in the table of runs
+top        1.5%    0.432%     whole sign-off, ``top-record`` in the table of runs
+========== ======= ========== ==================================================
+
+The same whole sign-off runs, recorded in ``runs/signoff.csv``, report 5.24 mW for each partition and 96.3 mW
+for the top with its partitions and SRAMs, on the bench's workload at 941 ps, about 139 mA at 0.7 V. Both the
+drop and the power count each SRAM at the 3 mW of the requirement, not at a measured figure, so they are
+estimates in that part.
+
+Scan
+====
+
+The block has 36 chains on ``scan_in[35:0]`` and ``scan_out[35:0]``, all on the south edge. Partition p's
+chain c is at bit 4p + c and passes straight from the pins to the partition's own pins. Bits 32 to 34 are the
+top's clk_link chains and bit 35 is its pclk chain. No chain mixes clk_link and pclk flops or ends on a
+synchronizer's first stage.
+
+========= ========= ======= ================================================================
+bits      clock     chains  content
+========= ========= ======= ================================================================
+0 to 31   clk_link  32      each partition's scan flops, in four equal strips from the west
+32 to 34  clk_link  3       the top's clk_link scan flops, in three equal strips from the west
+35        pclk      1       every pclk scan flop of the top
+========= ========= ======= ================================================================
+
+The chain lengths below are traced from the routed netlists of release 1.0 by the scan shift simulation
+(``make scan``, chain files ``build/sim/scan/part.chains`` and ``top.chains``), which passed through all 36
+chains. The longest chain, 1,266 flops, takes 12.7 us to load at 100 MHz.
+
+========================== ========== ============================================
+chains                     flops      note
+========================== ========== ============================================
+each partition's four      1,265 or   alternating, 5,062 scan flops a partition
+                           1,266
+top, clk_link (bits 32-34) 440 each
+top, pclk (bit 35)         51
+========================== ========== ============================================
+
+Every scan flop of the kit drives the next one from its inverted output, so a chain inverts once at every flop, and the traced chain file gives
+each chain's count of inversions.
+
+To shift, set ``scan_en`` high and run clk_link and pclk at 10 ns. The outputs toggle during shift, so the
+link layer and the slices must ignore the block. ``link_rst_n`` and ``presetn`` may stay low through the
+shift. To return to functional mode, lower ``scan_en``, bring clk_link to 941 ps, and keep ``link_rst_n`` low
+for at least 32 clk_link cycles and ``presetn`` for at least 2 pclk cycles after ``scan_en`` falls.
+
+Hand-off views
+==============
+
+``make handoff`` collects the views below into ``build/handoff`` with a manifest of every file, the stage that
+made it and the commit, and reads each view back once in a session of its own (``READBACK.txt`` beside the
+manifest). The hand-off of release 1.0 was built from the released layouts, and the README quotes its manifest.
+
+===================== ===================================== ============================================
+view                  corners or modes                      note
+===================== ===================================== ============================================
+GDS                   one                                   the top merged with the cells and the
+                                                            partition. The SRAM cell is empty, since the
+                                                            kit draws no SRAM layout
+LEF abstract          one                                   pins on their layers, obstructions over the
+                                                            layers that the block uses
+Liberty               slow, fast, typical                   estimate (see below)
+Verilog netlist       one, and one with supply pins         the first without taps and fillers, for
+                                                            timing and simulation, the second with every
+                                                            cell, for LVS. Both hold the partitions as
+                                                            ``wbo_part`` instances
+SPEF                  slow, fast, typical                   the sign-off command's extraction of the
+                                                            layout it judged, from the one rule set of
+                                                            the kit, so they hold the same parasitics
+SDC                   ``func``, ``shift``                   copies of the block's constraints that stand
+                                                            alone: the reference pins that the sign-off
+                                                            helper chose for each port group are written
+                                                            in
+routed databases      top and partition                     final stage of each level
+===================== ===================================== ============================================
+
+The corners are those of the kit, slow (SS, 0.63 V, 100 C, max RC), fast (FF, 0.77 V, 0 C, min RC) and
+typical (TT, 0.70 V, 25 C).
+
+The SRAM has a typical view only (0.7 V, 25 C), derated by 10% at every corner. Every figure that rests on
+it is an estimate: the SRAM arcs inside each Liberty view, the SRAM's setup and hold margins and its clock
+lead over the partition registers, and the share of the power and IR drop above that the SRAMs take. The
+chip must place its own layout of the SRAM into the empty cell of the GDS, and only then can DRC and LVS of
+the chip include it.
+
+Open items
+----------
+
+The open items of release 1.0 that concern the integrator are listed here. The README lists them all.
+
+* The top's Liberty views time the slice ports against clk_link, because the partition's views present its
+  slice registers on clk_link. The chip's constraints must keep the four-cycle allowance between each
+  ``clk_slcN`` and clk_link that the top's functional constraints carry.
+* In shift mode the top's slice ports count from the mean clock arrival, since the specification's limits give
+  them pin timing in the functional mode only.
+* Every figure that rests on the SRAM is an estimate, since its model is typical only, and the SRAM cell of the
+  GDS is empty.
+* Two partition mutants survive the release's draw (a slice-kind register load, which two equivalence runs
+  did not decide, and a lost reset that the prover decides only in some runs). Neither changes an output in
+  any bench run.
