@@ -302,8 +302,14 @@ has four chains and the top has three clk_link chains and one pclk chain, on ``s
 ``scan_out[35:0]`` with partition p's chain c at bit 4p+c and the top's chains at bits 32 to 35 (35 is the
 pclk chain). Chains never mix clk_link and pclk flops and never end on a synchronizer's first stage. The
 RTL carries the scan ports and ties ``scan_out`` to 0, and the flow replaces the flops and stitches the
-chains by location. With about 7,000 flops per partition (estimate, see Floorplan) a partition chain is
-about 1,750 flops long, 17.5 us per load at 100 MHz.
+chains by location. The partition has 5,062 scan flops, so each of its chains is 1,265 or 1,266 flops long,
+12.7 us per load at 100 MHz, and the top's clk_link chains are 440 flops each (``make scan`` on the routed
+netlists of release 1.0).
+
+In shift mode the open slice gate forwards clk_link itself as ``clk_slc_out``, and the slice launches and
+captures on it, so the partition's slice port counts from ``clk_slc_out`` at its pin in both modes. At the top
+the specification's limits give the slice ports pin timing in the functional mode only, and in shift they
+count from the mean clock arrival like every other port.
 
 Interfaces
 ==========
