@@ -97,3 +97,11 @@ the clk_link cycle that begins at the second clk_link edge after the pclk edge t
 or one cycle later, taken once and held until the read completes. The limits run reads ``CREDITS`` while a
 request credit comes back in every cycle (case ``status_sample``) and expects 40 to 42. With the mutant it reads
 68 and fails. The top's sign-off now catches the mutant in ``test=limits``.
+
+Release run
+-----------
+
+The release run of commit fd3a905 counts the design's own bench alone. The partition caught 29 of 30 mutants
+and 19 of 20 in control logic: mutant 16 was proved equivalent in that run, mutant 20 (``snpres_fwd`` held
+active while ``snpres_valid`` is low) survived because the partition-level bench that catches it does not count
+at a release, and mutant 102 (the slice-kind load) survived as above. The top caught 30 of 30 and 20 of 20.

@@ -16,3 +16,5 @@ top-hold-first,cc1d954,wbo_top,GDS + ECO + whole sign-off,25,13543,,517.21x173.8
 part-record,32c461a,wbo_part,whole sign-off --record,25,27058,3993.4,55.84x114.21,66.4,367.2,0,3.8,0,0,SIGNOFF PASS (layout from a clean checkout at cc1d954)
 top-record,32c461a,wbo_top,whole sign-off --record,25,13543,,517.21x173.88,,80.9,0,5.8,0,0,SIGNOFF PASS (layout from a clean checkout at cc1d954)
 flat-release,fd3a905,both,flat timing,25,,,,,80.9,0,3.8,,,FLAT PASS; pair skew 80.3 ps; insertion 381 ps clk_link 383 ps divided
+part-release,fd3a905,wbo_part,whole sign-off --release,25,27058,3993.4,55.84x114.21,66.4,367.2,0,3.8,0,0,SIGNOFF PASS (release-1.0.rst)
+top-release,fd3a905,wbo_top,whole sign-off --release,25,13543,,517.21x173.88,,80.9,0,5.8,0,0,SIGNOFF PASS (release-1.0.rst)
