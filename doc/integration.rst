@@ -287,7 +287,10 @@ both ways                                                             synchroniz
 ==================================================== ================ ====================================
 
 The multicycle paths are needed only where the partition is read as its view. The flat constraints read the
-slice registers on clk_slc and leave them out. In the flat shift constraints the case analysis is set on the
+slice registers on clk_slc and leave them out, and flat timing of the same paths without the exception meets
+setup by 1,621 ps and hold by 79.9 ps at the slow corner (row flat-release of the table of runs). The divider
+phase bench checks in every cycle that each ``clk_slcN`` rises only at the clk_link edges that begin phase 0,
+the relation that the multicycle paths assume (Jacana-WBO divider phase report). In the flat shift constraints the case analysis is set on the
 scan enables of the scan flops instead of the port, because the timer passes no rising edge through a clock
 gate whose test enable is tied high. The flat timing run found that no exception covers a path between
 clk_link, clk_trk and clk_slc (Jacana-WBO clock path groups, section Exceptions).
