@@ -401,7 +401,8 @@ Every partition output is a register output. Every input is registered at the bo
      - 4
      - in
      - clk_link
-     - H2D response opcode, one of the four accepted (any other is an unexpected response)
+     - H2D response opcode, one of the four in the partition's table of Encodings (any other is an
+       unexpected response). The top sends GO_ERR_WritePull here as GO_WritePull
    * - ``rsp_entry``
      - 5
      - in
@@ -497,6 +498,11 @@ H2D Requests to D2H Responses" and "H2D Response Opcode Encodings". The data fie
      - GO_WritePull_Drop
      - 1000
      - GO and a pull that sends no data
+   * - H2D response
+     - GO_ERR_WritePull
+     - 1111
+     - from release 1.1, a pull of a write that the host has failed. The top passes it to the
+       partition as GO_WritePull and holds the partition's requests (see Dependencies)
    * - H2D request
      - SnpData, SnpInv, SnpCur
      - 001, 010, 011
@@ -510,7 +516,8 @@ H2D Requests to D2H Responses" and "H2D Response Opcode Encodings". The data fie
      - 01111
      - modified line forwarded on ``d2h_data``
 
-Every other H2D response or H2D request opcode is dropped (see Errors).
+Every other H2D response or H2D request opcode is dropped (see Errors). Release 1.0 also drops
+GO_ERR_WritePull.
 
 .. list-table::
    :header-rows: 1
@@ -566,7 +573,8 @@ Host responses
 
 The top passes each accepted H2D response through its input register and a fan-out register to
 partition ``cqid[7:5]``, so ``rsp_*`` carries it exactly two cycles after it is at the pins, at most one
-per cycle. The partition has two capture slots per clk_trk cycle. A response in the first clk_link
+per cycle. A GO_ERR_WritePull takes the same path and reaches the partition as GO_WritePull, so its data
+is sent and its entry retires as for a GO_WritePull. The partition has two capture slots per clk_trk cycle. A response in the first clk_link
 cycle of a clk_trk cycle waits in the first slot, a clk_link register. At the clk_trk edge that ends the
 clk_trk cycle, the first slot and the response then on the port are loaded into clk_trk registers, and
 both are applied at the next clk_trk edge, the first before the second, merging two that name one
@@ -712,6 +720,25 @@ receives GO may keep its order bit until that write leaves, which only delays it
      - ordered behind it until the cancelled entry leaves after its forward
    * - entries of different partitions
      - never ordered against each other
+   * - any request of a partition after a GO_ERR_WritePull at the top (release 1.1)
+     - never granted until the next link reset
+
+From release 1.1 a GO_ERR_WritePull holds its partition's requests. The host sends it for a dirty
+eviction or a data write that it has failed: it wants the data and drops it. A flag write of the same
+slice behind that write waits only for the write's GO, so the GO part would release the flag write, and
+a consumer that sees the flag would read the old data at the failed address. The top therefore gives
+the partition no D2H request grant from the GO_ERR_WritePull until the next link reset, exactly as if
+its ``CONFIG`` bit were 0. Its data sends, snoop responses and credits go on, and its slice port stops
+once its table is full. The other partitions are not affected.
+
+The hold is in force before the partition sees the response. With the GO_ERR_WritePull at the pins in
+cycle 0, the top loads its fan-out register and the hold at edge 2, so the arbiter does not choose the
+partition from cycle 2 on. The partition's last ``req_ready`` can be in cycle 2, for a choice made in
+cycle 1, and its last request can be on ``d2h_req`` in cycle 3. The partition loads the response into a
+clk_trk register at edge 3 at the earliest and applies the GO at the next clk_trk edge, 5. A flag write
+that the GO releases is loaded into the request register at the clk_trk edge after that, 7, and
+``req_valid`` rises at edge 8. The hold therefore precedes the first request that the GO can release by
+six cycles, and every request offered before it was already eligible without this GO.
 
 Where requests meet
 ===================
@@ -762,6 +789,13 @@ Where requests meet
    * - retirement and a forward still queued or being read for the entry, a GO_WritePull_Drop
        included
      - the entry retires after the forward has been read, so its number is not reused before
+   * - GO_ERR_WritePull to an entry that already has its GO or its pull (release 1.1)
+     - the partition ignores it as a GO_WritePull with an unexpected part (``err_rsp``, ``ERROR`` bit 2
+       and its bit in ``ERROR[15:8]``). The top still sets ``ERROR`` bit 3 and the partition's bit in
+       ``ERROR[31:24]`` and holds the partition's requests
+   * - GO_ERR_WritePull and a snoop to the same line (release 1.1)
+     - as GO_WritePull and that snoop. The hold starts at edge 2 after the response is at the pins,
+       whatever the snoop's outcome
    * - ``CONFIG`` write and requests in flight
      - a request already taken by the top is sent. The new value takes effect within 4 clk_link cycles of
        the pclk edge that completes the write
@@ -775,9 +809,14 @@ Errors
 
    * - event
      - outcome
-   * - H2D response opcode not among the four accepted
+   * - H2D response opcode not among the four accepted, and from release 1.1 not GO_ERR_WritePull
      - dropped at the top, ``ERROR`` bit 1, its credit is returned. A partition that receives one
        treats it as unexpected
+   * - GO_ERR_WritePull (release 1.1)
+     - passed to the partition as GO_WritePull, its credit is returned, ``ERROR`` bit 3 and the
+       partition's bit in ``ERROR[31:24]``, and the partition gets no request grant until the next link
+       reset (see Dependencies). Both bits are set when the top accepts the response, whether or not the
+       partition then applies it
    * - H2D request opcode not SnpData, SnpInv or SnpCur
      - dropped at the top without a response, ``ERROR`` bit 1, its credit is returned, still counted
        in ``SNOOP_COUNT``
@@ -794,8 +833,8 @@ Errors
 
 ``err_rsp`` is high for one cycle for each unexpected response, so for two consecutive cycles when both
 responses of one clk_trk cycle are ignored.
-An ignored response leaves the entry as it was, so a GO_ERR_WritePull (dropped as a bad opcode) leaves
-its entry waiting until the next link reset. A response that names a reused entry number cannot be told
+An ignored response leaves the entry as it was. In release 1.0 a GO_ERR_WritePull is dropped as a bad
+opcode, so its entry waits, without sending data, until the next link reset. A response that names a reused entry number cannot be told
 from a correct one.
 
 APB registers
@@ -829,7 +868,8 @@ from an earlier access.
      - RW
      - pclk
      - [7:0] request enable per partition, reset 0xFF. A partition whose bit is 0 gets no D2H request
-       grant, while its data and snoops go on. Other bits read 0 and ignore writes.
+       grant, while its data and snoops go on. A partition held after a GO_ERR_WritePull gets none
+       either, whatever its bit. Other bits read 0 and ignore writes.
    * - 0x008
      - STATUS
      - RO
@@ -854,8 +894,9 @@ from an earlier access.
      - ERROR
      - RO
      - link
-     - sticky. [0] multi_hit, [1] bad_opcode, [2] unexpected_rsp, [15:8] partitions that reported
-       ``err_rsp``, [23:16] partitions in a multi-hit
+     - sticky. [0] multi_hit, [1] bad_opcode, [2] unexpected_rsp, [3] go_err (release 1.1), [15:8]
+       partitions that reported ``err_rsp``, [23:16] partitions in a multi-hit, [31:24] partitions to
+       which the top passed a GO_ERR_WritePull (release 1.1). Bit 3 is the OR of bits 31:24
    * - 0x020
      - CREDITS
      - RO
@@ -891,7 +932,7 @@ below by one.
      - length and first use
    * - ``link_rst_n`` alone
      - Clears every table entry, ingress line, queued snoop and response, data send, credit counter
-       (both directions), counter and ``ERROR``. Lines taken from the slices and not yet written back are
+       (both directions), counter and ``ERROR``, and ends the request hold of a GO_ERR_WritePull. Lines taken from the slices and not yet written back are
        lost, and a line on ``d2h_data`` can end after chunk 0. H2D messages that arrive during the reset
        are lost. The APB registers keep their values and ``CONFIG`` stays in force. The phase reference
        and the divided clocks keep running with regular periods.
