@@ -13,6 +13,7 @@ all: bench
 -include tools/equiv.mk
 -include flow/wbo_part/part.mk
 -include flow/wbo_top/top.mk
+-include flow/wbo_top_eco/eco.mk
 -include scripts/targets.mk
 -include flow/flat.mk
 -include flow/handoff.mk
