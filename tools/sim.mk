@@ -62,6 +62,7 @@ part-bench: $(PART_VERILATOR_BIN)
 # every bench run again with +trace, its trace piped into the reference model's checker;
 # a run passes when the checker agrees with every D2H message and the trace reaches its end line
 MODEL_CHECK_RUNS = $(BENCH_RUNS)
+MODEL_CHECKER ?= model/check_trace.py
 
 .PHONY: model-check
 model-check: $(VERILATOR_BIN)
@@ -69,7 +70,7 @@ model-check: $(VERILATOR_BIN)
 	for run in $(MODEL_CHECK_RUNS); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
 	  $(VERILATOR_BIN) $$args +trace +period_ns=$(SIM_PERIOD_NS) 2>&1 | tee $(SIM_DIR)/model-check/$$run.log \
-	    | python3 model/check_trace.py > $(SIM_DIR)/model-check/$$run.check 2>&1; rc=$$?; \
+	    | python3 $(MODEL_CHECKER) > $(SIM_DIR)/model-check/$$run.check 2>&1; rc=$$?; \
 	  if [ $$rc -eq 0 ]; then verdict=pass; else verdict=FAIL; failed="$$failed $$run"; fi; \
 	  printf '%-22s %s  %s\n' $$run $$verdict "$$(tail -n 1 $(SIM_DIR)/model-check/$$run.check)"; \
 	  if [ $$rc -ne 0 ]; then sed -n 's/^check_trace: /  /p' $(SIM_DIR)/model-check/$$run.check; \
