@@ -206,3 +206,24 @@ latency-stages:
 	@grep -v '^poppy: ' $(SIM_DIR)/latency/run.log | tail -n 1 | grep -qx 'BENCH PASS' || { tail -20 $(SIM_DIR)/latency/run.log; false; }
 	python3 scripts/latency_stages.py $(SIM_DIR)/latency/latency.vcd > $(SIM_DIR)/latency/stages.txt
 	awk 'NR > 1 { $$1 = ""; print }' $(SIM_DIR)/latency/stages.txt | sort | uniq -c
+
+# bench runs on routed netlists: GATE_NETLISTS of both levels with the cells' models, without timing
+GATE_DIR ?= $(SIM_DIR)/gates
+GATE_RUNS ?= test=go_err
+GATE_NETLISTS ?= $(BUILD)/wbo_part/final/wbo_part.v $(BUILD)/wbo_top/final/wbo_top.v
+
+.PHONY: bench-gates
+bench-gates: $(SCAN_MODELS)
+	@mkdir -p $(GATE_DIR)/logs; failed=""; \
+	for run in $(GATE_RUNS); do \
+	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
+	  start=$$(date +%s.%N); \
+	  poppy sim --threads 1 --build-threads $(SIM_THREADS) --cache $(GATE_DIR)/cache --x-initial 0 -nospecify \
+	    --top wbo_tb --seed 1 $(SCAN_MODELS) rtl/wbo_pkg.sv tb/macros/fakeram7_64x256.sv $(GATE_NETLISTS) $(SIM_BENCH) \
+	    $$args +period_ns=$(SIM_PERIOD_NS) > $(GATE_DIR)/logs/$$run.log 2>&1; rc=$$?; \
+	  end=$$(date +%s.%N); \
+	  if [ $$rc -eq 0 ] && [ "$$(grep -v "^poppy: " $(GATE_DIR)/logs/$$run.log | tail -n 1)" = "BENCH PASS" ]; then verdict=pass; \
+	  else verdict=FAIL; failed="$$failed $$run"; fi; \
+	  printf '%-22s %s %6.1f s\n' $$run $$verdict $$(awk "BEGIN { print $$end - $$start }"); \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed (logs in $(GATE_DIR)/logs)"; false; fi
