@@ -71,7 +71,8 @@
       "+test=entries",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=2 +verilator+seed+6 +verilator+rand+reset+2"
+      "+test=random +seed=2 +verilator+seed+6 +verilator+rand+reset+2",
+      "+test=go_err"
     ],
     "timescale": "1ns/1ps"
   },

@@ -75,3 +75,32 @@ eco-signoff: $(ECO_BUILD)/final/wbo_top.gds $(ECO_BUILD)/synth/synth.v
 eco-equiv-bad: $(ECO_BUILD)/equiv/pass
 	! ( $(call equiv_run,wbo_top,$(TOP_RTL) $(TOP_BUILD)/synth/boxes.sv,$(ECO_BUILD)/final/wbo_top.v,$(ECO_BUILD)/synth/stages,$(ECO_BUILD)/equiv_bad,clk_link pclk) )
 	grep -m 3 -i 'differ\|verdict' $(ECO_BUILD)/equiv_bad/run.log
+
+# the patched bench and reference model on the patched RTL, with the directed run of the change
+ECO_BENCH_RUNS = $(BENCH_RUNS) test=go_err
+ECO_SIM = SIM_DIR=$(ECO_BUILD)/sim SIM_RTL="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(SIM_RTL))" \
+  SIM_BENCH=$(ECO_SRC)/tb/wbo_tb.sv MODEL_CHECKER=$(ECO_SRC)/model/check_trace.py
+
+.PHONY: eco-bench eco-model-check eco-bench-old eco-bench-gates eco-bench-gates-old
+eco-bench: $(ECO_SRC)/done
+	$(MAKE) --no-print-directory bench $(ECO_SIM) BENCH_RUNS="$(ECO_BENCH_RUNS)"
+
+eco-model-check: $(ECO_SRC)/done
+	$(MAKE) --no-print-directory model-check $(ECO_SIM) MODEL_CHECK_RUNS="$(ECO_BENCH_RUNS)"
+
+# the directed run on the released RTL must fail: the entry stays stuck and ERROR shows a bad opcode
+eco-bench-old: $(ECO_SRC)/done
+	! $(MAKE) --no-print-directory bench SIM_DIR=$(ECO_BUILD)/sim_old SIM_BENCH=$(ECO_SRC)/tb/wbo_tb.sv BENCH_RUNS=test=go_err
+	grep -m 1 'Assertion failed' $(ECO_BUILD)/sim_old/logs/test=go_err.log
+
+# the directed run on the routed netlists of both levels, the change's and the released top's, which must fail
+ECO_GATE_RUN = SIM_BENCH=$(ECO_SRC)/tb/wbo_tb.sv GATE_RUNS=test=go_err
+
+eco-bench-gates: $(ECO_SRC)/done $(ECO_BUILD)/finish.odb
+	$(MAKE) --no-print-directory bench-gates $(ECO_GATE_RUN) GATE_DIR=$(ECO_BUILD)/sim_gates \
+	  GATE_NETLISTS="$(BUILD)/wbo_part/final/wbo_part.v $(ECO_BUILD)/final/wbo_top.v"
+
+eco-bench-gates-old: $(ECO_SRC)/done
+	! $(MAKE) --no-print-directory bench-gates $(ECO_GATE_RUN) GATE_DIR=$(ECO_BUILD)/sim_gates_old \
+	  GATE_NETLISTS="$(BUILD)/wbo_part/final/wbo_part.v $(TOP_BUILD)/final/wbo_top.v"
+	grep -m 1 'Assertion failed' $(ECO_BUILD)/sim_gates_old/logs/test=go_err.log
