@@ -218,7 +218,7 @@ bench-gates: $(SCAN_MODELS)
 	for run in $(GATE_RUNS); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
 	  start=$$(date +%s.%N); \
-	  poppy sim --threads 1 --build-threads $(SIM_THREADS) --cache $(GATE_DIR)/cache --x-initial 0 -nospecify \
+	  poppy sim --threads 1 --build-threads $(SIM_THREADS) --cache $(GATE_DIR)/cache --two-state=random:1 --two-state-module wbo_top -nospecify \
 	    --top wbo_tb --seed 1 $(SCAN_MODELS) rtl/wbo_pkg.sv tb/macros/fakeram7_64x256.sv $(GATE_NETLISTS) $(SIM_BENCH) \
 	    $$args +period_ns=$(SIM_PERIOD_NS) > $(GATE_DIR)/logs/$$run.log 2>&1; rc=$$?; \
 	  end=$$(date +%s.%N); \
