@@ -14,6 +14,7 @@ all: bench
 -include flow/wbo_part/part.mk
 -include flow/wbo_top/top.mk
 -include flow/wbo_top_eco/eco.mk
+-include flow/wbo_top_eco/checks.mk
 -include scripts/targets.mk
 -include flow/flat.mk
 -include flow/handoff.mk

@@ -2,12 +2,15 @@ FLAT = $(BUILD)/flat
 FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
 LEVEL_SESSIONS = $(foreach level,wbo_part wbo_top,$(foreach mode,func shift,$(level)_$(mode)_slow $(level)_$(mode)_fast))
 FLAT_VIEWS = $(BUILD)/wbo_part/views
+FLAT_TOP_FLAGS ?=
+PATH_GROUPS ?= doc/path_groups.rst
+PATH_GROUPS_FLAGS ?=
 
 .PHONY: flat flat-inputs flat-timing flat-bad
 
 # each level's netlist and parasitics, sign-off's where it judged the current layout
 flat-inputs:
-	python3 scripts/flat_inputs.py --build $(BUILD) --out $(FLAT) --threads $(THREADS)
+	python3 scripts/flat_inputs.py --build $(BUILD) --out $(FLAT) --threads $(THREADS) $(FLAT_TOP_FLAGS)
 
 # one timing session per mode and corner of the flat design, then of each level alone for its exceptions, up to
 # THREADS at a time
@@ -18,7 +21,7 @@ flat-timing: flat-inputs
 
 # the path group document, then the verdict on slack, insertion and skew
 flat: flat-timing
-	python3 scripts/path_groups.py --runs $(FLAT) --views $(FLAT_VIEWS) --out doc/path_groups.rst
+	python3 scripts/path_groups.py --runs $(FLAT) --views $(FLAT_VIEWS) --out $(PATH_GROUPS) $(PATH_GROUPS_FLAGS)
 	python3 scripts/flat_check.py --runs $(FLAT)
 
 # the check on two bad copies of the functional constraints at the slow corner, which must fail it: clk_link cut

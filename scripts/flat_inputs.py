@@ -17,12 +17,12 @@ def digest(path):
 
 # sign-off's own export and extraction serve only if its last run judged the layout in the build now, so that a
 # stale partition never meets a top that holds a newer one
-def judged(build, level, layout):
-    report = build / 'signoff' / level / 'report.json'
+def judged(build, signoff, layout):
+    report = signoff / 'report.json'
     if not report.exists():
         return False
     inputs = json.loads(report.read_text()).get('inputs', {})
-    return inputs.get(f'build/{level}/final/{level}.def') == digest(layout)
+    return inputs.get(f'build/{layout.relative_to(build).as_posix()}') == digest(layout)
 
 
 def main():
@@ -30,20 +30,27 @@ def main():
     parser.add_argument('--build', default='build')
     parser.add_argument('--out', required=True)
     parser.add_argument('--threads', default='4')
+    parser.add_argument('--top-def', help='default: BUILD/wbo_top/final/wbo_top.def')
+    parser.add_argument('--top-config', default='signoff/wbo_top.toml')
+    parser.add_argument('--top-signoff', help='default: BUILD/signoff/wbo_top')
     args = parser.parse_args()
     build = pathlib.Path(args.build)
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
+    levels = {'wbo_part': (build / 'wbo_part' / 'final' / 'wbo_part.def', 'signoff/wbo_part.toml',
+                           build / 'signoff' / 'wbo_part'),
+              'wbo_top': (pathlib.Path(args.top_def) if args.top_def else build / 'wbo_top' / 'final' / 'wbo_top.def',
+                          args.top_config,
+                          pathlib.Path(args.top_signoff) if args.top_signoff else build / 'signoff' / 'wbo_top')}
     earlier = json.loads((out / 'inputs.json').read_text()) if (out / 'inputs.json').exists() else {}
     picked = {}
-    for level in ('wbo_part', 'wbo_top'):
-        layout = build / level / 'final' / f'{level}.def'
+    for level, (layout, config, signoff) in levels.items():
         if not layout.exists():
             sys.exit(f'{layout} is missing')
         before = earlier.get(level, {})
-        if judged(build, level, layout):
-            source = build / 'signoff' / level
+        if judged(build, signoff, layout):
+            source = signoff
             origin = 'sign-off run'
         elif before.get('origin') == 'extracted for flat timing' and before.get('layout_sha256') == digest(layout):
             source = out / 'signoff' / level
@@ -53,7 +60,7 @@ def main():
             origin = 'extracted for flat timing'
             log = out / f'{level}.extract.log'
             with open(log, 'w') as stream:
-                status = subprocess.run(['signoff', 'run', f'signoff/{level}.toml', '--only', 'parasitics',
+                status = subprocess.run(['signoff', 'run', config, '--only', 'parasitics',
                                          '-j', args.threads, '--out', str(source)], stdout=stream,
                                         stderr=subprocess.STDOUT).returncode
             if status:
