@@ -194,3 +194,72 @@ register (sign-off timing), hold on the short top-to-partition paths of the midd
 timing), a status handshake returning stale data after a reset alone, and configuration values changing
 across the static crossings on ``presetn`` (both settled in the Jacana-WBO interface, section APB
 registers, and covered by the resets run).
+
+Release 1.1: GO_ERR_WritePull
+=============================
+
+Release 1.1 accepts the H2D response GO_ERR_WritePull, which release 1.0 dropped as a bad opcode and so
+left its entry waiting until the next link reset. The change was reviewed in the same way before it was
+made, and the findings below were fixed in the interface and in the ECO of the routed top. The change
+is made as a functional ECO, so several findings concern the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 27 16 13
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - A data write gets GO_ERR_WritePull and a flag write of the same slice waits behind it. Passed on
+       as a plain GO, it releases the flag write, and a consumer that sees the flag reads the old data
+       at the failed address, with only a device register to say so.
+     - serious
+     - The partition's request grants are held from the GO_ERR_WritePull until the link reset. The hold
+       is in force from edge 2, six cycles before the first request that the GO can release.
+     - go_err run (data write with a flag write behind it, dirty eviction, other partitions sending,
+       the partition working again after the link reset), random runs
+     - fixed in the ECO
+   * - E2
+     - The released top is filled, so the ECO finds no free site, and the frozen placement check allows
+       no start cell to be removed.
+     - serious
+     - Fillers give way to the new cells and the gaps are refilled. The frozen check leaves fillers out
+       of its comparison, so no entry names them (it refuses an entry that matches no change), and its
+       cell counts are net of fillers.
+     - frozen check of the ECO sign-off (no start cell moved or removed)
+     - fixed in the ECO
+   * - E3
+     - The top's flow already has a stage named eco (the slew and load repair after routing). A new
+       stage of that name overwrites its database.
+     - serious
+     - The functional ECO is the stage functional_eco, with the folder of its own configuration
+       (wbo_top_eco).
+     - make signoff builds both from one checkout
+     - fixed in the flow
+   * - E4
+     - A sign-off configuration must include the locked limits of its own name.
+     - serious
+     - The ECO configuration is wbo_top_eco, and it includes the locked limits of that name, which are
+       the same as those of wbo_top.
+     - lock check of the ECO sign-off
+     - fixed in the configuration
+   * - E5
+     - The top chain nearest to the status registers can be the pclk chain, and a flop placed right after
+       a synchronizer's first stage can shift in a metastable value.
+     - minor
+     - The new clk_link registers go on a clk_link chain, after a flop that is no synchronizer's first
+       stage and whose successor is on the same clock leaf.
+     - scan shift simulation of the ECO layout, crossings check of the ECO sign-off
+     - fixed in the ECO
+   * - E6
+     - ERROR bits 3 and 31:24 are set for a GO_ERR_WritePull that the partition then ignores, which a
+       reader could take for a hold that never happened.
+     - minor
+     - The fields are specified as received at the top, and the hold applies to them too.
+     - go_err run (responses to an entry that already has its GO or its pull, ERROR bits 2, 3, 15:8 and
+       31:24 read over APB and cleared by the link reset)
+     - fixed in the interface
