@@ -48,9 +48,11 @@ def signoff_judged(build, level, layout_digest):
     if not report.exists():
         return None
     content = json.loads(report.read_text())
-    if content.get('inputs', {}).get(f'build/{level}/final/{level}.def') != layout_digest:
-        return None
-    return content
+    # an ECO's configuration names its layout in a folder of its own
+    for name, digest_seen in content.get('inputs', {}).items():
+        if name.endswith(f'/final/{level}.def') and digest_seen == layout_digest:
+            return content
+    return None
 
 
 # copies of the routed database, GDS and DEF, taken while none of them changes

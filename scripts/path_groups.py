@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import datetime
+import fnmatch
 import hashlib
 import json
 import pathlib
@@ -201,8 +202,12 @@ def exception_rows(sdc, sessions):
 def git_commit():
     commit = subprocess.run(['git', 'rev-parse', '--short', 'HEAD'], capture_output=True, text=True,
                             check=True).stdout.strip()
-    changed = subprocess.run(['git', 'status', '--porcelain', '--untracked-files=no'], capture_output=True, text=True,
-                             check=True).stdout.strip()
+    status = subprocess.run(['git', 'status', '--porcelain', '--untracked-files=no'], capture_output=True, text=True,
+                            check=True).stdout
+    # the generated reports are outputs of the runs, not inputs
+    changed = [line for line in status.splitlines()
+               if not fnmatch.fnmatch(line[3:], 'doc/path_groups*.rst')
+               and not fnmatch.fnmatch(line[3:], 'doc/phase_report*.rst')]
     return commit, bool(changed)
 
 

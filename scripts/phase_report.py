@@ -2,6 +2,7 @@
 """Writes the divider phase report from the logs of the divider phase runs."""
 
 import argparse
+import fnmatch
 import hashlib
 import re
 import subprocess
@@ -112,7 +113,9 @@ def source_state(output):
     changed = []
     for line in git("status", "--porcelain").splitlines():
         path = line[3:].split(" -> ")[-1]
-        if path != own:
+        # the generated reports are outputs of the runs, not inputs
+        if path != own and not fnmatch.fnmatch(path, "doc/path_groups*.rst") \
+                and not fnmatch.fnmatch(path, "doc/phase_report*.rst"):
             changed.append(path)
     return commit, changed
 

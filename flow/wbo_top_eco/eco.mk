@@ -104,3 +104,16 @@ eco-bench-gates-old: $(ECO_SRC)/done
 	! $(MAKE) --no-print-directory bench-gates $(ECO_GATE_RUN) GATE_DIR=$(ECO_BUILD)/sim_gates_old \
 	  GATE_NETLISTS="$(BUILD)/wbo_part/final/wbo_part.v $(TOP_BUILD)/final/wbo_top.v"
 	grep -m 1 'Assertion failed' $(ECO_BUILD)/sim_gates_old/logs/test=go_err.log
+
+# hand-off views of the changed top with the released partition: the hand-off rules run on a folder that holds
+# both layouts and their sign-off reports under the names of the released build
+ECO_RELEASE = $(ECO_BUILD)/release
+
+.PHONY: eco-handoff
+eco-handoff: $(ECO_BUILD)/final/wbo_top.gds
+	rm -rf $(ECO_RELEASE) && mkdir -p $(ECO_RELEASE)/signoff $(ECO_RELEASE)/wbo_top
+	ln -s ../../wbo_part $(ECO_RELEASE)/wbo_part
+	ln -s ../../final $(ECO_RELEASE)/wbo_top/final
+	ln -s ../../../signoff/wbo_part $(ECO_RELEASE)/signoff/wbo_part
+	ln -s ../../../signoff/wbo_top_eco $(ECO_RELEASE)/signoff/wbo_top
+	$(MAKE) --no-print-directory handoff BUILD=$(ECO_RELEASE) HANDOFF=$(BUILD)/handoff_eco
