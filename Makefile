@@ -41,7 +41,8 @@ function-top:
 top-early: top-synth
 	signoff run signoff/wbo_top.toml --early $(BUILD)/wbo_top/synth/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/so/top_early
 
-# every level from the RTL to GDS, the whole sign-off of each, and the project's own checks on the result
+# every level from the RTL to GDS, the ECO of the top on its routed database, the whole sign-off of each, and
+# the project's own checks on the released layouts and on the ECO's
 .PHONY: signoff
 signoff:
-	scripts/run_steps.sh part-signoff top-signoff flat targets scan phase xcheck
+	scripts/run_steps.sh part-signoff top-signoff eco-signoff flat targets scan phase xcheck eco-checks
