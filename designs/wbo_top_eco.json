@@ -71,8 +71,7 @@
       "+test=entries",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=2 +verilator+seed+6 +verilator+rand+reset+2",
-      "+test=go_err"
+      "+test=random +seed=2 +verilator+seed+6 +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -137,7 +137,7 @@ diff -ruN a/model/wbo_model.py b/model/wbo_model.py
                      continue
 diff -ruN a/tb/wbo_tb.sv b/tb/wbo_tb.sv
 --- a/tb/wbo_tb.sv	2026-12-20 18:50:06.171818333 +0000
-+++ b/tb/wbo_tb.sv	2026-12-20 18:50:06.176727661 +0000
++++ b/tb/wbo_tb.sv	2026-12-20 19:22:44.257408282 +0000
 @@ -35,6 +35,7 @@
    localparam logic [3:0] WP = H2D_RSP_WRITE_PULL;
    localparam logic [3:0] GWP = H2D_RSP_GO_WRITE_PULL;
@@ -580,7 +580,17 @@ diff -ruN a/tb/wbo_tb.sv b/tb/wbo_tb.sv
      drain();
      check_registers();
      fill_check();
-@@ -3234,10 +3571,15 @@
+@@ -3230,14 +3567,24 @@
+       "conflicts": test_conflicts();
+       "responses": test_responses();
+       "limits": test_limits();
+-      "errors": test_errors();
++      // the sign-off bench allows twelve runs, so the change's cases follow the other error cases
++      "errors": begin
++        test_errors();
++        link_reset();
++        test_go_err();
++      end
        "resets": test_resets();
        "entries": test_entries();
        "random": test_random();
