@@ -18,3 +18,4 @@ top-record,32c461a,wbo_top,whole sign-off --record,25,13543,,517.21x173.88,,80.9
 flat-release,fd3a905,both,flat timing,25,,,,,80.9,0,3.8,,,FLAT PASS; pair skew 80.3 ps; insertion 381 ps clk_link 383 ps divided
 part-release,fd3a905,wbo_part,whole sign-off --release,25,27058,3993.4,55.84x114.21,66.4,367.2,0,3.8,0,0,SIGNOFF PASS (release-1.0.rst)
 top-release,fd3a905,wbo_top,whole sign-off --release,25,13543,,517.21x173.88,,80.9,0,5.8,0,0,SIGNOFF PASS (release-1.0.rst)
+eco-record,270ead2,wbo_top_eco,functional ECO + whole sign-off --record,25,13603,,517.21x173.88,,80.0,0,3.1,0,0,SIGNOFF PASS; 76 cells added 0 moved; 134 nets rerouted (eco-go-err.rst)

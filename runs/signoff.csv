@@ -31,3 +31,20 @@ wbo_top,setup_slack_ns,0.080939
 wbo_top,synth_cells,6689
 wbo_top,timed_endpoints,20996
 wbo_top,wire_length_um,440454
+wbo_top_eco,bench_link_gbps,34.01
+wbo_top_eco,bench_pull_to_data_cycles,12
+wbo_top_eco,bench_slice_gbps,17
+wbo_top_eco,cell_area_um2,1607.47
+wbo_top_eco,core_area_um2,89653.5
+wbo_top_eco,die_area_um2,89932.8
+wbo_top_eco,excepted_endpoints,9312
+wbo_top_eco,exceptions,18
+wbo_top_eco,hold_slack_ns,0.003104
+wbo_top_eco,max_delays_ns,0.941
+wbo_top_eco,multicycles,7
+wbo_top_eco,period_ns,0.941
+wbo_top_eco,power_mw,96.3675
+wbo_top_eco,setup_slack_ns,0.079988
+wbo_top_eco,synth_cells,6677
+wbo_top_eco,timed_endpoints,21028
+wbo_top_eco,wire_length_um,441281
