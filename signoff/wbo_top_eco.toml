@@ -34,3 +34,29 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 160
+
+# the change's own logic, each fault a wrong version of the patch that the bench must catch
+[[fault]]
+patch = "tests/cases/go_err_no_hold.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/go_err_hold_kept.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/go_err_not_reported.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/go_err_not_passed_on.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/go_err_dropped.patch"
+build = "make eco-src"
+fails = "bench"
