@@ -103,7 +103,7 @@ eco-bench-gates: $(ECO_SRC)/done $(ECO_BUILD)/finish.odb
 eco-bench-gates-old: $(ECO_SRC)/done
 	! $(MAKE) --no-print-directory bench-gates $(ECO_GATE_RUN) GATE_DIR=$(ECO_BUILD)/sim_gates_old \
 	  GATE_NETLISTS="$(BUILD)/wbo_part/final/wbo_part.v $(TOP_BUILD)/final/wbo_top.v"
-	grep -m 1 'Assertion failed' $(ECO_BUILD)/sim_gates_old/logs/test=go_err.log
+	grep -m 1 -e 'Assertion failed' -e '^ERROR' $(ECO_BUILD)/sim_gates_old/logs/test=go_err.log
 
 # hand-off views of the changed top with the released partition: the hand-off rules run on a folder that holds
 # both layouts and their sign-off reports under the names of the released build
