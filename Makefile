@@ -20,11 +20,11 @@ all: bench
 -include flow/handoff.mk
 
 # continuous integration
-CI_STEPS = unit function-part function-top model-check phase xcheck part-place part-equiv part-check part-early \
-  part-views-early top-early
+CI_STEPS = unit function-part function-top function-eco model-check eco-model-check phase xcheck part-place part-equiv \
+  part-check part-early part-views-early top-early
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: test unit function-part function-top top-early
+.PHONY: test unit function-part function-top function-eco top-early
 
 test:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -37,6 +37,9 @@ function-part:
 
 function-top:
 	signoff run signoff/wbo_top.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/so/ci_top
+
+function-eco: eco-src
+	signoff run signoff/wbo_top_eco.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/so/ci_eco
 
 top-early: top-synth
 	signoff run signoff/wbo_top.toml --early $(BUILD)/wbo_top/synth/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/so/top_early

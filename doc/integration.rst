@@ -164,7 +164,14 @@ least 2 pclk cycles. It resets ``CONFIG`` to 0xFF and the pclk side of the cross
 traffic running.
 
 The two resets are independent, and the Jacana-WBO interface, section Resets, gives what each one alone does
-to traffic in flight. Both are needed after power-up and after a scan shift. After a shift, edge 1 is the
+to traffic in flight.
+
+From release 1.1 the link reset is also the only way out of a GO_ERR_WritePull. The host sends it for a write
+that it has failed, the block sends the data, and from then on it gives that partition no D2H request grant,
+so that no flag write behind the failed write reaches the host. ``ERROR[31:24]`` shows which partitions are
+held and ``ERROR`` bit 3 that any is. The held partition's slice stops once its table is full, while the
+other seven go on. The chip's error handling must read ``ERROR``, deal with the failed write and then assert
+``link_rst_n``, which clears the hold and both fields. Both are needed after power-up and after a scan shift. After a shift, edge 1 is the
 first clk_link edge after ``scan_en`` falls, and clk_link must be back at 941 ps.
 
 Power-up
@@ -360,9 +367,12 @@ chains                     flops      note
 ========================== ========== ============================================
 each partition's four      1,265 or   alternating, 5,062 scan flops a partition
                            1,266
-top, clk_link (bits 32-34) 440 each
+top, clk_link (bits 32-34) 440 each; 448 on bit 32 in release 1.1
 top, pclk (bit 35)         51
 ========================== ========== ============================================
+
+In release 1.1 the eight hold registers of the GO_ERR_WritePull change join chain 32 on one clock leaf
+(``make eco-scan`` traced and passed all 36 chains of the changed top).
 
 Every scan flop of the kit drives the next one from its inverted output, so a chain inverts once at every flop, and the traced chain file gives
 each chain's count of inversions.
@@ -378,6 +388,8 @@ Hand-off views
 ``make handoff`` collects the views below into ``build/handoff`` with a manifest of every file, the stage that
 made it and the commit, and reads each view back once in a session of its own (``READBACK.txt`` beside the
 manifest). The hand-off of release 1.0 was built from the released layouts, and the README quotes its manifest.
+``make eco-handoff`` builds the same views of release 1.1 into ``build/handoff_eco``, from the changed top and
+the partition of release 1.0, whose views are unchanged.
 
 ===================== ===================================== ============================================
 view                  corners or modes                      note
