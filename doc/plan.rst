@@ -36,7 +36,8 @@ Levels and instances
    * - top
      - ``wbo_top``
      - the block
-     - 6,689 cells of its own (synthesis), 13,543 placed (requirement estimate 14,000)
+     - 6,689 cells of its own (synthesis), 13,543 placed (requirement estimate 14,000). Release 1.1 adds
+       76 cells by a functional ECO, 68 gates and 8 flops (the GO_ERR_WritePull hold)
    * - SRAM
      - ``wbo_line_ram`` around ``fakeram7_64x256``
      - ``u_ram0`` to ``u_ram7`` in ``wbo_top``
