@@ -117,3 +117,12 @@ eco-handoff: $(ECO_BUILD)/final/wbo_top.gds
 	ln -s ../../../signoff/wbo_part $(ECO_RELEASE)/signoff/wbo_part
 	ln -s ../../../signoff/wbo_top_eco $(ECO_RELEASE)/signoff/wbo_top
 	$(MAKE) --no-print-directory handoff BUILD=$(ECO_RELEASE) HANDOFF=$(BUILD)/handoff_eco
+
+# the cells of the change among their neighbours, drawn from the placement
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final/wbo_top_eco.png
+
+$(ECO_BUILD)/final/wbo_top_eco.png: $(ECO_BUILD)/finish.odb scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $(ECO_BUILD)/final/wbo_top.def --new 'eco_*' '*go_err_parts_q*' --out $@ \
+	  --lef $(TOP_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    $(TOP_KIT)/lef/fakeram7_64x256.lef $(PART_LEF)
