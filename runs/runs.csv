@@ -19,3 +19,6 @@ flat-release,fd3a905,both,flat timing,25,,,,,80.9,0,3.8,,,FLAT PASS; pair skew 8
 part-release,fd3a905,wbo_part,whole sign-off --release,25,27058,3993.4,55.84x114.21,66.4,367.2,0,3.8,0,0,SIGNOFF PASS (release-1.0.rst)
 top-release,fd3a905,wbo_top,whole sign-off --release,25,13543,,517.21x173.88,,80.9,0,5.8,0,0,SIGNOFF PASS (release-1.0.rst)
 eco-record,270ead2,wbo_top_eco,functional ECO + whole sign-off --record,25,13603,,517.21x173.88,,80.0,0,3.1,0,0,SIGNOFF PASS; 76 cells added 0 moved; 134 nets rerouted (eco-go-err.rst)
+part-release-1.1,61fd1a6,wbo_part,whole sign-off --release,25,27058,3993.4,55.84x114.21,66.4,367.2,0,3.8,0,0,SIGNOFF PASS; release 1.0 layout unchanged (release-1.1.rst)
+top-release-1.1,61fd1a6,wbo_top,whole sign-off --release,25,13527,,517.21x173.88,,80.9,0,5.8,0,0,SIGNOFF PASS; release 1.0 layout unchanged (release-1.1.rst)
+eco-release,61fd1a6,wbo_top_eco,ECO rebuilt + whole sign-off --release,25,13603,,517.21x173.88,,80.0,0,3.1,0,0,SIGNOFF PASS; 32 checks; 5 of 5 faults caught (release-1.1.rst)
