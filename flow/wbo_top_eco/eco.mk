@@ -116,7 +116,7 @@ eco-handoff: $(ECO_BUILD)/final/wbo_top.gds
 	ln -s ../../final $(ECO_RELEASE)/wbo_top/final
 	ln -s ../../../signoff/wbo_part $(ECO_RELEASE)/signoff/wbo_part
 	ln -s ../../../signoff/wbo_top_eco $(ECO_RELEASE)/signoff/wbo_top
-	$(MAKE) --no-print-directory handoff BUILD=$(ECO_RELEASE) HANDOFF=$(BUILD)/handoff_eco
+	$(MAKE) --no-print-directory handoff BUILD=$(ECO_RELEASE) HANDOFF=$(BUILD)/handoff_eco HANDOFF_MANIFEST_FLAGS="--eco wbo_top"
 
 # the cells of the change among their neighbours, drawn from the placement
 .PHONY: eco-picture
