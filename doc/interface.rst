@@ -401,8 +401,8 @@ Every partition output is a register output. Every input is registered at the bo
      - 4
      - in
      - clk_link
-     - H2D response opcode, one of the four in the partition's table of Encodings (any other is an
-       unexpected response). The top sends GO_ERR_WritePull here as GO_WritePull
+     - H2D response opcode, one of WritePull, GO, GO_WritePull and GO_WritePull_Drop (any other is an
+       unexpected response). The top sends a GO_ERR_WritePull here as GO_WritePull
    * - ``rsp_entry``
      - 5
      - in
