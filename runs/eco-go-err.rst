@@ -138,3 +138,9 @@ Not checked or open
   the directed cases stand in for a denser draw.
 * The directed run on netlists is simulated without delays (``-nospecify``), from random register values,
   and takes 18 minutes, so it is not part of ``make signoff``.
+* Weaknesses of the project's own checks seen while adapting them to the ECO, not mended here: the chain
+  tracer (``scripts/scan_chains.py``) does not report a scan flop that is on no chain, so an unstitched flop
+  would pass the scan shift simulation (here the new flops are seen on chain 32); the target check takes a
+  sign-off report as judging the layout when any of its inputs has the layout's hash, not the DEF's entry
+  alone; the random runs restore credits at their link resets, so a lost response credit is caught by the
+  directed cases only.
