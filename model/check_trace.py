@@ -236,7 +236,7 @@ class Checker:
                 else:
                     states.append(state)
             for state in states:
-                state.response(f["opcode"], f["cqid"], f["rspdata"])
+                state.response(f["opcode"], f["cqid"], f["rspdata"], event.cycle)
             self._set(states, event, "response")
         elif name == "h2d_req":
             for state in self.states:
@@ -270,7 +270,7 @@ class Checker:
             def action(state):
                 choices = self._snoop_choices(state, f["addr"], event.cycle)
                 return self._first_that_fits(
-                    choices, lambda s: s.check_request(f["opcode"], f["cqid"], f["addr"]))
+                    choices, lambda s: s.check_request(f["opcode"], f["cqid"], f["addr"], event.cycle))
         elif event.name == "d2h_rsp":
             # the oldest snoop has been matched by the time it is answered
             def action(state):

@@ -28,6 +28,11 @@ RSP_WRITE_PULL = 0x1
 RSP_GO = 0x4
 RSP_GO_WRITE_PULL = 0x5
 RSP_GO_WRITE_PULL_DROP = 0x8
+RSP_GO_ERR_WRITE_PULL = 0xF
+
+# a GO_ERR_WritePull at the pins in cycle c holds its partition's requests from
+# cycle c + HOLD_AFTER on, until the link reset
+HOLD_AFTER = 4
 
 SNP_OPCODES = (0x1, 0x2, 0x3)
 
@@ -148,11 +153,14 @@ class Unit:
         self.lines = []
         self.snoops = []
         self.data = []
+        # partition -> first cycle in which it may no longer send a request
+        self.hold = {}
 
     def key(self):
         return (self.in_reset, tuple(l.key() for l in self.lines),
                 tuple(s.key() for s in self.snoops),
-                tuple(sorted(d.key() for d in self.data)))
+                tuple(sorted(d.key() for d in self.data)),
+                tuple(sorted(self.hold.items())))
 
     def copy(self):
         return copy.deepcopy(self)
@@ -165,6 +173,7 @@ class Unit:
             self.lines = []
             self.snoops = []
             self.data = []
+            self.hold = {}
 
     def accept_line(self, part, kind, addr, poison, tag):
         """A line taken while the unit is in reset is lost."""
@@ -182,10 +191,18 @@ class Unit:
                 return line
         return None
 
-    def response(self, opcode, cqid, rspdata):
-        """Apply an H2D response.  Returns False when the unit ignores it."""
+    def response(self, opcode, cqid, rspdata, cycle=None):
+        """Apply an H2D response.  Returns False when the unit ignores it.
+
+        A GO_ERR_WritePull holds its partition even when the partition
+        ignores it, and is applied as GO_WritePull."""
         if self.in_reset:
             return False
+        if opcode == RSP_GO_ERR_WRITE_PULL:
+            part = split_cqid(cqid)[0]
+            if part not in self.hold:
+                self.hold[part] = 0 if cycle is None else cycle + HOLD_AFTER
+            opcode = RSP_GO_WRITE_PULL
         if opcode not in (RSP_GO, RSP_WRITE_PULL, RSP_GO_WRITE_PULL,
                           RSP_GO_WRITE_PULL_DROP):
             return False
@@ -311,10 +328,13 @@ class Unit:
 
     # outputs
 
-    def check_request(self, opcode, cqid, addr):
+    def check_request(self, opcode, cqid, addr, cycle=None):
         part, entry = split_cqid(cqid)
         if opcode not in REQ_NAMES:
             raise Mismatch("request opcode %02x is not one the unit sends" % opcode)
+        if part in self.hold and (cycle is None or cycle >= self.hold[part]):
+            raise Mismatch("request of partition %d in cycle %s, which a GO_ERR_WritePull holds from cycle %d"
+                           % (part, cycle, self.hold[part]))
         for line in self.live(part):
             if line.requested and line.entry == entry:
                 raise Mismatch("command ID %02x reused while it still holds %s"
@@ -415,7 +435,7 @@ class Unit:
         for line in self.live():
             if line.requested or line.cancelled:
                 continue
-            blocked = False
+            blocked = line.part in self.hold
             for older in self.live(line.part):
                 if older.seq >= line.seq:
                     continue

@@ -105,6 +105,8 @@ module wbo_top
   logic [PARTS-1:0]    phase_mark;
   logic [PARTS-1:0]    req_enable_pclk;
   logic [PARTS-1:0]    req_enable;
+  logic [PARTS-1:0]    go_err_parts;
+  logic [PARTS-1:0]    req_allowed;
 
   logic [PARTS-1:0]    req_valid;
   logic [PARTS-1:0]    req_ready;
@@ -583,7 +585,7 @@ module wbo_top
   wbo_top_req_arb u_req_arb (
     .clk_link       (clk_link),
     .rst_n          (link_domain_rst_n),
-    .req_enable     (req_enable),
+    .req_enable     (req_allowed),
     .req_valid      (req_valid),
     .req_ready      (req_ready),
     .req_opcode     (req_opcode),
@@ -632,8 +634,12 @@ module wbo_top
     .rsp_opcode      (rsp_opcode),
     .rsp_entry       (rsp_entry),
     .rsp_rspdata     (rsp_rspdata),
-    .bad_opcode      (rsp_bad_opcode)
+    .bad_opcode      (rsp_bad_opcode),
+    .go_err_parts    (go_err_parts)
   );
+
+  // a partition held after a GO_ERR_WritePull is treated as disabled
+  assign req_allowed = req_enable & ~go_err_parts;
 
   // snoops and d2h responses
   wbo_top_snoop u_snoop (
@@ -676,6 +682,7 @@ module wbo_top
     .rsp_bad_opcode  (rsp_bad_opcode),
     .snp_bad_opcode  (snp_bad_opcode),
     .err_rsp         (err_rsp),
+    .go_err_parts    (go_err_parts),
     .req_credits     (req_credits),
     .data_credits    (data_credits),
     .rsp_credits     (rsp_credits),

@@ -18,20 +18,26 @@ module wbo_top_rsp_in
   output logic [ENTRY_W-1:0] rsp_entry,
   output logic [UQID_W-1:0]  rsp_rspdata,
 
-  output logic               bad_opcode
+  output logic               bad_opcode,
+  output logic [PARTS-1:0]   go_err_parts
 );
+
+  // the partition's package lists the four opcodes it applies, so this one stays here
+  localparam logic [3:0] H2D_RSP_GO_ERR_WRITE_PULL = 4'b1111;
 
   logic               in_valid_q;
   logic [3:0]         in_opcode_q;
   logic [UQID_W-1:0]  in_rspdata_q;
   logic [CQID_W-1:0]  in_cqid_q;
   logic               opcode_ok;
+  logic               go_err;
   logic [PART_W-1:0]  in_part;
   logic [PARTS-1:0]   valid_q;
   logic [3:0]         opcode_q;
   logic [ENTRY_W-1:0] entry_q;
   logic [UQID_W-1:0]  rspdata_q;
   logic               bad_opcode_q;
+  logic [PARTS-1:0]   go_err_parts_q;
 
   // input register at the pins
   always_ff @(posedge clk_link) begin
@@ -55,10 +61,12 @@ module wbo_top_rsp_in
       H2D_RSP_WRITE_PULL: opcode_ok = 1'b1;
       H2D_RSP_GO_WRITE_PULL: opcode_ok = 1'b1;
       H2D_RSP_GO_WRITE_PULL_DROP: opcode_ok = 1'b1;
+      H2D_RSP_GO_ERR_WRITE_PULL: opcode_ok = 1'b1;
       default: opcode_ok = 1'b0;
     endcase
   end
 
+  assign go_err = in_opcode_q == H2D_RSP_GO_ERR_WRITE_PULL;
   assign in_part = in_cqid_q[CQID_W-1 -: PART_W];
 
   // fan-out, valid per partition and the fields shared
@@ -74,11 +82,23 @@ module wbo_top_rsp_in
         valid_q[p] <= in_valid_q && opcode_ok && (in_part == PART_W'(p));
       end
       if (in_valid_q) begin
-        opcode_q <= in_opcode_q;
+        opcode_q <= go_err ? H2D_RSP_GO_WRITE_PULL : in_opcode_q;
         entry_q <= in_cqid_q[ENTRY_W-1:0];
         rspdata_q <= in_rspdata_q;
       end
       bad_opcode_q <= in_valid_q && !opcode_ok;
+    end
+  end
+
+  // A GO_ERR_WritePull holds its partition's requests until the link reset. Its GO would
+  // otherwise release a flag write behind the failed write.
+  always_ff @(posedge clk_link) begin
+    if (!rst_n) begin
+      go_err_parts_q <= '0;
+    end else begin
+      for (int p = 0; p < PARTS; p++) begin
+        go_err_parts_q[p] <= go_err_parts_q[p] || (in_valid_q && go_err && in_part == PART_W'(p));
+      end
     end
   end
 
@@ -87,6 +107,7 @@ module wbo_top_rsp_in
   assign rsp_entry = entry_q;
   assign rsp_rspdata = rspdata_q;
   assign bad_opcode = bad_opcode_q;
+  assign go_err_parts = go_err_parts_q;
 
   // every response frees its buffer slot when fanned out or dropped
   wbo_top_crd_return #(

@@ -13,6 +13,7 @@ module wbo_top_status
   input  logic             rsp_bad_opcode,
   input  logic             snp_bad_opcode,
   input  logic [PARTS-1:0] err_rsp,
+  input  logic [PARTS-1:0] go_err_parts,
   input  logic [7:0]       req_credits,
   input  logic [7:0]       data_credits,
   input  logic [7:0]       rsp_credits,
@@ -75,7 +76,7 @@ module wbo_top_status
     end
   end
 
-  assign error_word = {8'd0, multi_hit_parts_q, unexpected_parts_q, 5'd0, unexpected_q, bad_opcode_q, multi_hit_q};
+  assign error_word = {go_err_parts, multi_hit_parts_q, unexpected_parts_q, 4'd0, |go_err_parts, unexpected_q, bad_opcode_q, multi_hit_q};
 
   always_comb begin
     case (read_sel)
