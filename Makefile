@@ -13,18 +13,16 @@ all: bench
 -include tools/equiv.mk
 -include flow/wbo_part/part.mk
 -include flow/wbo_top/top.mk
--include flow/wbo_top_eco/eco.mk
--include flow/wbo_top_eco/checks.mk
 -include scripts/targets.mk
 -include flow/flat.mk
 -include flow/handoff.mk
 
 # continuous integration
-CI_STEPS = unit function-part function-top function-eco model-check eco-model-check phase xcheck part-place part-equiv \
+CI_STEPS = unit function-part function-top model-check phase xcheck part-place part-equiv \
   part-check part-early part-views-early top-early
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: test unit function-part function-top function-eco top-early
+.PHONY: test unit function-part function-top top-early
 
 test:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -38,14 +36,10 @@ function-part:
 function-top:
 	signoff run signoff/wbo_top.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/so/ci_top
 
-function-eco: eco-src
-	signoff run signoff/wbo_top_eco.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/so/ci_eco
-
 top-early: top-synth
 	signoff run signoff/wbo_top.toml --early $(BUILD)/wbo_top/synth/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/so/top_early
 
-# every level from the RTL to GDS, the ECO of the top on its routed database, the whole sign-off of each, and
-# the project's own checks on the released layouts and on the ECO's
+# every level from the RTL to GDS, the whole sign-off of each, and the project's own checks on the layouts
 .PHONY: signoff
 signoff:
-	scripts/run_steps.sh part-signoff top-signoff eco-signoff flat targets scan phase xcheck eco-checks
+	scripts/run_steps.sh part-signoff top-signoff flat targets scan phase xcheck

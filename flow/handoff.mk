@@ -5,7 +5,6 @@ HANDOFF_KIT = $(FLOW_HOME)/platforms/asap7
 HANDOFF_RAM_LEF = $(HANDOFF_KIT)/lef/fakeram7_64x256.lef
 HANDOFF_RAM_LIB = $(HANDOFF_KIT)/lib/NLDM/fakeram7_64x256.lib
 HANDOFF_SCRIPTS = flow/lib/kit.tcl $(PNR_FILES)
-HANDOFF_MANIFEST_FLAGS ?=
 HANDOFF_READBACK = flow/handoff/readback.tcl flow/handoff/readback_block.tcl flow/handoff/readback_spef.tcl \
   flow/handoff/readback_sdc.tcl flow/handoff/readback_power.tcl
 
@@ -111,8 +110,7 @@ $(eval $(call handoff_level,wbo_top))
 
 # the manifest and the readback report of both levels; a failed readback fails here
 $(HANDOFF)/done: $(HANDOFF)/wbo_part/work/readback.done $(HANDOFF)/wbo_top/work/readback.done FORCE
-	python3 scripts/handoff.py manifest --handoff $(HANDOFF) --levels wbo_part wbo_top --router "$(PNR_VERSION)" \
-	  $(HANDOFF_MANIFEST_FLAGS)
+	python3 scripts/handoff.py manifest --handoff $(HANDOFF) --levels wbo_part wbo_top --router "$(PNR_VERSION)"
 	touch $@
 
 # the readbacks seen to fail on spoiled copies of the partition's views

@@ -48,9 +48,8 @@ def signoff_judged(build, level, layout_digest):
     if not report.exists():
         return None
     content = json.loads(report.read_text())
-    # an ECO's configuration names its layout in a folder of its own
     for name, digest_seen in content.get('inputs', {}).items():
-        if name.endswith(f'/final/{level}.def') and digest_seen == layout_digest:
+        if name.endswith(f'{level}/final/{level}.def') and digest_seen == layout_digest:
             return content
     return None
 
@@ -209,9 +208,6 @@ MADE_BY = {
     'wbo_top': {'odb': 'routed database, flow/wbo_top/finish.tcl (top-final)',
                 'gds': 'GDS of the routed top merged with the partition GDS, flow/wbo_top/stream.py (top-final)'},
 }
-# the top of release 1.1, changed by the functional ECO on the released top
-MADE_BY_ECO = {'odb': 'routed database after the functional ECO, flow/wbo_top_eco/finish.tcl (eco-final)',
-               'gds': 'GDS of the changed top merged with the partition GDS, flow/wbo_top/stream.py (eco-final)'}
 NOTES = {
     'wbo_top': ['its Liberty views hold the partitions as macros, read from this hand-off\'s wbo_part view of the same '
                 'corner, as the top flow and its sign-off read them',
@@ -225,10 +221,10 @@ ESTIMATES = {
 }
 
 
-def made_by(level, name, spef_origins, eco=()):
+def made_by(level, name, spef_origins):
     stem = name[len(level):]
     if stem in ('.odb', '.gds'):
-        return (MADE_BY_ECO if level in eco else MADE_BY[level])[stem[1:]]
+        return MADE_BY[level][stem[1:]]
     if stem == '.lef':
         return 'write_abstract_lef, flow/handoff/views.tcl (slow session)'
     if stem in ('.v', '.pwr.v'):
@@ -315,7 +311,7 @@ def manifest(args):
         for path in sorted(folder.iterdir()):
             if path.is_file():
                 rows.append((f'{level}/{path.name}', path.stat().st_size, digest(path),
-                             made_by(level, path.name, parasitics['corners'], args.eco), tag,
+                             made_by(level, path.name, parasitics['corners']), tag,
                              estimate(level, path.name)))
         results, level_failures = read_results(folder)
         failures += level_failures
@@ -495,7 +491,6 @@ def main():
     command.add_argument('--handoff', required=True)
     command.add_argument('--levels', nargs='+', required=True)
     command.add_argument('--router', required=True, help='version of the router')
-    command.add_argument('--eco', nargs='*', default=[], help='levels whose layout the functional ECO made')
     command.set_defaults(run=manifest)
 
     args = parser.parse_args()
