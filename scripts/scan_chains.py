@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Trace each scan chain of a routed netlist and count its flops and inversions."""
+"""Trace the scan chains of a routed netlist, count their flops and inversions, and fail on unchained flops."""
 import argparse
 import re
 import sys
@@ -7,6 +7,7 @@ import sys
 TOKEN = re.compile(r"\\(\S+)\s|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bhdoBHDO][0-9a-fA-FxXzZ_]+|\d+)|(\S)")
 
 SCAN_FLOP = re.compile(r"^SDFH")
+SHOWN = 5
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 
@@ -139,6 +140,7 @@ class Design:
         self.part_chains = part_chains or {}
         self.loads = {}
         self.gates = {}
+        self.passed = set()
         for cell, instance, pins in instances:
             if SCAN_FLOP.match(cell):
                 self.gates[instance] = ("flop", pins["QN"][0] if pins.get("QN") else None)
@@ -199,6 +201,7 @@ class Design:
             if target in visited:
                 raise NetlistError(f"scan_in[{index}] loops at {target}")
             visited.add(target)
+            self.passed.add(target)
             kind, output = self.gates[target]
             if kind == "flop":
                 flops += 1
@@ -214,6 +217,11 @@ class Design:
     def chains(self):
         direction, high, low = self.ports["scan_in"]
         return {index: self.trace(index) for index in range(low, high + 1)}
+
+    def unchained(self):
+        """The scan flops, in netlist order, that no traced chain passed through."""
+        return [instance for instance, (kind, _) in self.gates.items()
+                if kind == "flop" and instance not in self.passed]
 
 
 def read_chains(path):
@@ -238,6 +246,12 @@ def main():
         chains = design.chains()
     except (NetlistError, KeyError) as error:
         print(f"scan_chains: {args.netlist}: {error}", file=sys.stderr)
+        return 1
+    stray = design.unchained()
+    if stray:
+        shown = ", ".join(stray[:SHOWN]) + (", ..." if len(stray) > SHOWN else "")
+        plural = "s" if len(stray) > 1 else ""
+        print(f"scan_chains: {args.netlist}: {len(stray)} scan flop{plural} on no chain: {shown}", file=sys.stderr)
         return 1
 
     lines = [f"{index} {flops} {inversions}" for index, (flops, inversions) in sorted(chains.items())]

@@ -6,6 +6,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 SMALL = "tests/cases/scan_part_small.v"
 SMALL_BAD = "tests/cases/scan_part_small_bad.v"
+UNCHAINED = "tests/cases/scan_part_unchained.v"
 
 
 def trace(netlist):
@@ -33,6 +34,16 @@ def test_trace_counts_flops_and_inverters():
 
 def test_trace_cannot_see_scan_enable():
     assert trace(SMALL_BAD) == trace(SMALL)
+
+
+# the small netlist with two more scan flops, the first with its scan input tied low and the second after it:
+# both have their scan enable, but no chain passes through them
+def test_trace_fails_on_unchained_flops():
+    run = subprocess.run([sys.executable, "scripts/scan_chains.py", UNCHAINED], cwd=ROOT, capture_output=True,
+                         text=True)
+    assert run.returncode != 0
+    assert run.stdout == ""
+    assert "2 scan flops on no chain: stray.flop[0]$_DFF_P_, stray.flop[1]$_DFF_P_" in run.stderr
 
 
 def test_shift_passes():
