@@ -6,6 +6,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 
 UTILIZATION = 62.0
 UTILIZATION_TOLERANCE = 1.0
@@ -20,6 +21,7 @@ OVER_PARTITION_LAYER = "M7"
 KIT_LEFS = ["lef/asap7_tech_1x_201209.lef", "lef/asap7sc7p5t_28_L_1x_220121a.lef",
             "lef/asap7sc7p5t_28_SL_1x_220121a.lef", "lef/fakeram7_64x256.lef"]
 NOT_CELLS = ("CORE WELLTAP", "CORE SPACER")
+SIGNOFF_CONFIGS = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "signoff")
 ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 
 
@@ -383,11 +385,44 @@ def netlist_area(path, library):
     return area, cells
 
 
+# a sign-off report lists its input files by path with their hashes, the layout among others (a level that starts
+# from a frozen layout lists that one too), so only the layout's own entry tells which layout the report judged
+def layout_input(report, path, layout_path):
+    """The path under which a report records its layout and the hash recorded there, None without the entry: the
+    DEF in the [files] of the sign-off configuration of the report's level, or for a level without a configuration,
+    the layout's own path, from the working directory or from the report's directory."""
+    inputs = report.get("inputs")
+    if not isinstance(inputs, dict):
+        raise Unreadable(f"{path} has no inputs by path")
+    level = report.get("name")
+    config = os.path.join(SIGNOFF_CONFIGS, f"{level}.toml")
+    if isinstance(level, str) and os.path.isfile(config):
+        with open(config, "rb") as handle:
+            entry = tomllib.load(handle).get("files", {}).get("def")
+        if not isinstance(entry, str):
+            raise Unreadable(f"{config} names no [files] def")
+        names = {os.path.normpath(entry)}
+    else:
+        entry = layout_path
+        names = {os.path.normpath(layout_path), os.path.relpath(layout_path, os.path.dirname(path) or ".")}
+    for recorded, digest in inputs.items():
+        if os.path.normpath(recorded) in names:
+            return recorded, digest
+    return entry, None
+
+
 def read_report(path, layout_path):
     report = json.load(open(path))
     digest = hashlib.sha256(open(layout_path, "rb").read()).hexdigest()
-    current = digest in report.get("inputs", {}).values()
-    note = "" if current else f", but {path} was made from another {os.path.basename(layout_path)}"
+    entry, recorded = layout_input(report, path, layout_path)
+    current = recorded == digest
+    another = f", but {path} was made from another {os.path.basename(layout_path)}"
+    if recorded is None:
+        note = f"{another}: it has no input {entry}"
+    elif not current:
+        note = f"{another}: its input {entry} has another hash"
+    else:
+        note = ""
     return report.get("figures", {}), current, note
 
 

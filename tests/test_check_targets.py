@@ -49,6 +49,32 @@ def test_report_of_another_layout_fails():
     assert "FAIL partition signal layers:" in run.stdout
 
 
+# a report of a configured level is matched by the DEF of the level's sign-off configuration, wherever the layout is
+def test_report_of_the_level_passes():
+    run = run_check(part_report="part_level")
+    assert run.returncode == 0
+    assert "PASS partition ir drop: 0.500%, limit 1.5%\n" in run.stdout
+    assert "PASS partition signal layers:" in run.stdout
+
+
+# the report lists the good top as another input, a frozen start, but its own DEF is another layout
+def test_report_with_the_layout_on_another_input_fails():
+    run = run_check(top_report="top_other")
+    assert run.returncode == 1
+    assert ("FAIL top ir drop: 0.600%, limit 1.5%, but tests/cases/targets_top_other.json was made from another "
+            "targets_top_good.def: its input build/wbo_top/final/wbo_top.def has another hash") in run.stdout
+    assert "FAIL top signal layers:" in run.stdout
+    assert "PASS partition ir drop:" in run.stdout
+
+
+def test_report_without_the_layout_entry_fails():
+    run = run_check(part_report="part_no_def")
+    assert run.returncode == 1
+    assert ("FAIL partition ir drop: 0.500%, limit 1.5%, but tests/cases/targets_part_no_def.json was made from "
+            "another targets_part_good.def: it has no input build/wbo_part/final/wbo_part.def") in run.stdout
+    assert "FAIL partition signal layers:" in run.stdout
+
+
 def test_missing_figure_fails():
     run = run_check(top_report="top_no_drop")
     assert run.returncode == 1
