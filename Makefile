@@ -16,6 +16,7 @@ all: bench
 -include scripts/targets.mk
 -include flow/flat.mk
 -include flow/handoff.mk
+-include flow/power.mk
 
 # continuous integration
 CI_STEPS = unit function-part function-top model-check phase xcheck part-place part-equiv \
