@@ -106,6 +106,7 @@ module wbo_part
   logic [ENTRIES-1:0]                hit_set;
   logic [ENTRIES-1:0]                cancel_set;
   logic [ENTRIES-1:0]                fwd_set;
+  logic                              snoop_valid;
   logic [UQID_W-1:0]                 snoop_uqid;
 
   logic                              written_valid;
@@ -162,6 +163,7 @@ module wbo_part
   ) u_table (
     .clk_trk         (clk_trk),
     .trk_reset       (trk_reset),
+    .scan_en         (scan_en),
     .fill_toggle     (fill_toggle),
     .slot_addr       (slot_addr),
     .slot_kind       (slot_kind),
@@ -231,6 +233,7 @@ module wbo_part
     .hit_set      (hit_set),
     .cancel_set   (cancel_set),
     .fwd_set      (fwd_set),
+    .snoop_valid  (snoop_valid),
     .snoop_uqid   (snoop_uqid)
   );
 
@@ -292,6 +295,7 @@ module wbo_part
     .link_reset      (link_reset),
     .trk_reset       (trk_reset),
     .trk_edge        (trk_edge),
+    .scan_en         (scan_en),
     .written         (written),
     .hit             (hit),
     .poison          (poison),
@@ -302,6 +306,7 @@ module wbo_part
     .first_uqid      (first_uqid),
     .second_uqid     (second_uqid),
     .fwd_set         (fwd_set),
+    .snoop_valid     (snoop_valid),
     .snoop_uqid      (snoop_uqid),
     .dsend_valid     (dsend_valid),
     .dsend_ready     (dsend_ready),

@@ -8,6 +8,7 @@ module wbo_part_send
   input  logic                                link_reset,
   input  logic                                trk_reset,
   input  logic                                trk_edge,
+  input  logic                                scan_en,
 
   // entry state
   input  logic [ENTRIES-1:0]                  written,
@@ -22,6 +23,7 @@ module wbo_part_send
   input  logic [UQID_W-1:0]                   first_uqid,
   input  logic [UQID_W-1:0]                   second_uqid,
   input  logic [ENTRIES-1:0]                  fwd_set,
+  input  logic                                snoop_valid,
   input  logic [UQID_W-1:0]                   snoop_uqid,
 
   // data send channel and grant
@@ -145,15 +147,32 @@ module wbo_part_send
     end
   end
 
-  always_ff @(posedge clk_trk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
+  // UQIDs, one gated clock per entry
+  // A forward is set only in a cycle with the registered snoop valid, which opens every entry's clock, so that
+  // the snoop's match decision stays off the gate enables.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_uqid
+    logic              uqid_clk;
+    logic [UQID_W-1:0] pull_q;
+    logic [UQID_W-1:0] fwd_q;
+
+    wbo_clock_gate u_uqid_gate (
+      .clk         (clk_trk),
+      .enable      (pull_now[e] | snoop_valid),
+      .test_enable (scan_en),
+      .gated_clk   (uqid_clk)
+    );
+
+    always_ff @(posedge uqid_clk) begin
       if (fwd_set[e]) begin
-        fwd_uqid[e] <= snoop_uqid;
+        fwd_q <= snoop_uqid;
       end
       if (pull_now[e]) begin
-        pull_uqid[e] <= new_uqid[e];
+        pull_q <= new_uqid[e];
       end
     end
+
+    assign fwd_uqid[e] = fwd_q;
+    assign pull_uqid[e] = pull_q;
   end
 
   // send register; data for a snoop is never bogus, a pull's is when a snoop hit the entry

@@ -43,13 +43,13 @@ module wbo_part_snoop
   output logic [ENTRIES-1:0]                  hit_set,
   output logic [ENTRIES-1:0]                  cancel_set,
   output logic [ENTRIES-1:0]                  fwd_set,
+  output logic                                snoop_valid,
   output logic [UQID_W-1:0]                   snoop_uqid
 );
 
   logic                  port_valid;
   logic [UQID_W-1:0]     port_uqid;
   logic [ADDR_W-1:0]     port_addr;
-  logic                  snoop_valid;
   logic [ADDR_W-1:0]     snoop_addr;
   logic [ENTRIES-1:0]    table_match;
   logic                  head_match;

@@ -7,6 +7,7 @@ module wbo_part_table
 ) (
   input  logic                                clk_trk,
   input  logic                                trk_reset,
+  input  logic                                scan_en,
 
   // ingress lines
   input  logic [DEPTH-1:0]                    fill_toggle,
@@ -69,6 +70,9 @@ module wbo_part_table
   logic [ENTRIES-1:0]    written_here;
   logic [ENTRIES-1:0]    pull_read_here;
   logic [ENTRIES-1:0]    fwd_read_here;
+  logic [ENTRIES-1:0]    alloc_at_or_below;
+
+  localparam int PAIR_GATE_BITS = 16;
 
   // Pair state is kept once per pair e > j:
   //   age_bit[e][j]  entry j was allocated before entry e
@@ -226,30 +230,74 @@ module wbo_part_table
     end
   end
 
-  // header fields
-  always_ff @(posedge clk_trk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (alloc_select[e]) begin
-        entry_addr[e] <= head_addr;
-        kind[e] <= head_kind;
-        poison[e] <= head_poison;
-      end
+  // header fields, one gated clock per entry
+  // the clock runs only at the entry's allocation, which is the load enable of every field
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_header
+    logic              header_clk;
+    logic [ADDR_W-1:0] addr_q;
+    logic [1:0]        kind_q;
+    logic              poison_q;
+
+    wbo_clock_gate u_header_gate (
+      .clk         (clk_trk),
+      .enable      (alloc_select[e]),
+      .test_enable (scan_en),
+      .gated_clk   (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      addr_q <= head_addr;
+      kind_q <= head_kind;
+      poison_q <= head_poison;
     end
+
+    assign entry_addr[e] = addr_q;
+    assign kind[e] = kind_q;
+    assign poison[e] = poison_q;
   end
 
-  // pair state
-  always_ff @(posedge clk_trk) begin
-    for (int e = 1; e < ENTRIES; e++) begin
+  // allocations at or below each entry
+  assign alloc_at_or_below[0] = alloc_select[0];
+
+  for (genvar e = 1; e < ENTRIES; e++) begin : g_alloc_below
+    assign alloc_at_or_below[e] = alloc_at_or_below[e-1] | alloc_select[e];
+  end
+
+  // pair state, by row
+  // a row of 16 bits or more gets a gated clock that runs when its own entry or a lower one is allocated
+  assign age_bit[0] = '0;
+  assign same_bit[0] = '0;
+
+  for (genvar e = 1; e < ENTRIES; e++) begin : g_pair_row
+    logic         row_clk;
+    logic [e-1:0] age_q;
+    logic [e-1:0] same_q;
+
+    if (2 * e >= PAIR_GATE_BITS) begin : g_gated
+      wbo_clock_gate u_row_gate (
+        .clk         (clk_trk),
+        .enable      (alloc_at_or_below[e]),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+      );
+    end else begin : g_free
+      assign row_clk = clk_trk;
+    end
+
+    always_ff @(posedge row_clk) begin
       for (int j = 0; j < e; j++) begin
         if (alloc_select[e]) begin
-          age_bit[e][j] <= 1'b1;
-          same_bit[e][j] <= evict_match[j];
+          age_q[j] <= 1'b1;
+          same_q[j] <= evict_match[j];
         end else if (alloc_select[j]) begin
-          age_bit[e][j] <= 1'b0;
-          same_bit[e][j] <= evict_match[e];
+          age_q[j] <= 1'b0;
+          same_q[j] <= evict_match[e];
         end
       end
     end
+
+    assign age_bit[e] = ENTRIES'(age_q);
+    assign same_bit[e] = ENTRIES'(same_q);
   end
 
   always_comb begin

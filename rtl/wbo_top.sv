@@ -216,12 +216,13 @@ module wbo_top
   );
 
   wbo_line_ram u_ram0 (
-    .clk   (clk_link),
-    .ce    (mem_ce[0]),
-    .we    (mem_we[0]),
-    .addr  (mem_addr[0]),
-    .wdata (mem_wdata[0]),
-    .rdata (ram_rdata[0])
+    .clk     (clk_link),
+    .scan_en (scan_en),
+    .ce      (mem_ce[0]),
+    .we      (mem_we[0]),
+    .addr    (mem_addr[0]),
+    .wdata   (mem_wdata[0]),
+    .rdata   (ram_rdata[0])
   );
 
   wbo_part u_part1 (
@@ -267,12 +268,13 @@ module wbo_top
   );
 
   wbo_line_ram u_ram1 (
-    .clk   (clk_link),
-    .ce    (mem_ce[1]),
-    .we    (mem_we[1]),
-    .addr  (mem_addr[1]),
-    .wdata (mem_wdata[1]),
-    .rdata (ram_rdata[1])
+    .clk     (clk_link),
+    .scan_en (scan_en),
+    .ce      (mem_ce[1]),
+    .we      (mem_we[1]),
+    .addr    (mem_addr[1]),
+    .wdata   (mem_wdata[1]),
+    .rdata   (ram_rdata[1])
   );
 
   wbo_part u_part2 (
@@ -318,12 +320,13 @@ module wbo_top
   );
 
   wbo_line_ram u_ram2 (
-    .clk   (clk_link),
-    .ce    (mem_ce[2]),
-    .we    (mem_we[2]),
-    .addr  (mem_addr[2]),
-    .wdata (mem_wdata[2]),
-    .rdata (ram_rdata[2])
+    .clk     (clk_link),
+    .scan_en (scan_en),
+    .ce      (mem_ce[2]),
+    .we      (mem_we[2]),
+    .addr    (mem_addr[2]),
+    .wdata   (mem_wdata[2]),
+    .rdata   (ram_rdata[2])
   );
 
   wbo_part u_part3 (
@@ -369,12 +372,13 @@ module wbo_top
   );
 
   wbo_line_ram u_ram3 (
-    .clk   (clk_link),
-    .ce    (mem_ce[3]),
-    .we    (mem_we[3]),
-    .addr  (mem_addr[3]),
-    .wdata (mem_wdata[3]),
-    .rdata (ram_rdata[3])
+    .clk     (clk_link),
+    .scan_en (scan_en),
+    .ce      (mem_ce[3]),
+    .we      (mem_we[3]),
+    .addr    (mem_addr[3]),
+    .wdata   (mem_wdata[3]),
+    .rdata   (ram_rdata[3])
   );
 
   wbo_part u_part4 (
@@ -420,12 +424,13 @@ module wbo_top
   );
 
   wbo_line_ram u_ram4 (
-    .clk   (clk_link),
-    .ce    (mem_ce[4]),
-    .we    (mem_we[4]),
-    .addr  (mem_addr[4]),
-    .wdata (mem_wdata[4]),
-    .rdata (ram_rdata[4])
+    .clk     (clk_link),
+    .scan_en (scan_en),
+    .ce      (mem_ce[4]),
+    .we      (mem_we[4]),
+    .addr    (mem_addr[4]),
+    .wdata   (mem_wdata[4]),
+    .rdata   (ram_rdata[4])
   );
 
   wbo_part u_part5 (
@@ -471,12 +476,13 @@ module wbo_top
   );
 
   wbo_line_ram u_ram5 (
-    .clk   (clk_link),
-    .ce    (mem_ce[5]),
-    .we    (mem_we[5]),
-    .addr  (mem_addr[5]),
-    .wdata (mem_wdata[5]),
-    .rdata (ram_rdata[5])
+    .clk     (clk_link),
+    .scan_en (scan_en),
+    .ce      (mem_ce[5]),
+    .we      (mem_we[5]),
+    .addr    (mem_addr[5]),
+    .wdata   (mem_wdata[5]),
+    .rdata   (ram_rdata[5])
   );
 
   wbo_part u_part6 (
@@ -522,12 +528,13 @@ module wbo_top
   );
 
   wbo_line_ram u_ram6 (
-    .clk   (clk_link),
-    .ce    (mem_ce[6]),
-    .we    (mem_we[6]),
-    .addr  (mem_addr[6]),
-    .wdata (mem_wdata[6]),
-    .rdata (ram_rdata[6])
+    .clk     (clk_link),
+    .scan_en (scan_en),
+    .ce      (mem_ce[6]),
+    .we      (mem_we[6]),
+    .addr    (mem_addr[6]),
+    .wdata   (mem_wdata[6]),
+    .rdata   (ram_rdata[6])
   );
 
   wbo_part u_part7 (
@@ -573,12 +580,13 @@ module wbo_top
   );
 
   wbo_line_ram u_ram7 (
-    .clk   (clk_link),
-    .ce    (mem_ce[7]),
-    .we    (mem_we[7]),
-    .addr  (mem_addr[7]),
-    .wdata (mem_wdata[7]),
-    .rdata (ram_rdata[7])
+    .clk     (clk_link),
+    .scan_en (scan_en),
+    .ce      (mem_ce[7]),
+    .we      (mem_we[7]),
+    .addr    (mem_addr[7]),
+    .wdata   (mem_wdata[7]),
+    .rdata   (ram_rdata[7])
   );
 
   // d2h request
@@ -645,6 +653,7 @@ module wbo_top
   wbo_top_snoop u_snoop (
     .clk_link        (clk_link),
     .rst_n           (link_domain_rst_n),
+    .scan_en         (scan_en),
     .crd_open        (crd_open),
     .phase_ref       (phase_ref),
     .h2d_req_valid   (h2d_req_valid),

@@ -3,6 +3,7 @@ module wbo_top_snoop
 (
   input  logic              clk_link,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              crd_open,
   input  logic [1:0]        phase_ref,
 
@@ -102,18 +103,37 @@ module wbo_top_snoop
   // one per clk_trk cycle, reserving a response credit
   assign pop = (count_q != '0) && (rsp_crd_q != '0) && ((phase_ref == 2'd1) || (phase_ref == 2'd3));
 
+  // queue entries, one gated clock each, open in reset
+  for (genvar i = 0; i < DEPTH; i++) begin : g_queue
+    logic   entry_clk;
+    snoop_t entry_q;
+
+    wbo_clock_gate u_entry_gate (
+      .clk         (clk_link),
+      .enable      (!rst_n || (push && wr_ptr_q == PTR_W'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        entry_q <= '0;
+      end else begin
+        entry_q <= in_q;
+      end
+    end
+
+    assign queue_q[i] = entry_q;
+  end
+
   // snoop queue
   always_ff @(posedge clk_link) begin
     if (!rst_n) begin
       wr_ptr_q <= '0;
       rd_ptr_q <= '0;
       count_q <= '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        queue_q[i] <= '0;
-      end
     end else begin
       if (push) begin
-        queue_q[wr_ptr_q] <= in_q;
         wr_ptr_q <= wr_ptr_q + 1'b1;
       end
       if (pop) begin
