@@ -5,6 +5,33 @@ read_sdc constraints/wbo_part.func.sdc
 set_kit_rc
 set_kit_dont_use
 
+# clock gates at the centroid of their registers
+# the divider gates stay where placement put them, since they drive whole domains
+set block [ord::get_db_block]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clocks.* [$inst getName]]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [inst_center [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr sinks
+  }
+  if {$sinks == 0} {
+    error "[$inst getName] drives no register"
+  }
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {int($sum_x / $sinks - $width / 2)}] [expr {int($sum_y / $sinks - $height / 2)}]
+  incr moved
+}
+detailed_placement
+puts "clock gates: $moved moved to the centroid of their registers"
+
 # clock tree
 # the gated branches of clk_trk and clk_slc are balanced against the free clk_link registers, which exchange data with both
 source tools/pnr_tree.tcl
@@ -14,7 +41,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L {*}$
 # forwarded clock
 # the tree leaves clk_slc_out's port buffer on the gate's output, some 80 ps ahead of the registers that take the
 # slice's data, so the buffer moves to the leaf of clk_slc nearest to the port and adds its own delay to their latency
-set block [ord::get_db_block]
 set port [db_bterm clk_slc_out]
 lassign [$port getFirstPinLocation] found port_x port_y
 set gated [[[db_inst u_clocks.u_slc_gate.u_icg] findITerm GCLK] getNet]

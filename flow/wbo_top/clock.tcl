@@ -6,14 +6,20 @@ set_kit_rc
 set_kit_dont_use
 set_routing_layers -signal M2-M7 -clock M2-M7
 
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # the tree builder would balance the SRAMs with the registers, which leaves no room for their hold
 set block [ord::get_db_block]
 set rams {}
+set ram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256" && [regexp {^u_ram(\d+)} [$inst getName] -> index]} {
     dict set rams $index $inst
-    [$inst findITerm clk] disconnect
+    set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$inst getName]: clock from [$gate getName], expected its clock gate"
+    }
+    dict set ram_gates $index $gate
+    [$gate findITerm CLK] disconnect
   }
 }
 if {[dict size $rams] != 8} {
@@ -30,23 +36,25 @@ read_sdc constraints/wbo_top.func.sdc
 estimate_parasitics -placement
 
 # SRAM clocks
-# each SRAM takes its partition's clock net through a chain of small buffers beside its pin, long enough to clock it
-# about 70 ps ahead of the partition's registers, so that the partition's writes meet the SRAM's 50 ps hold; the
-# chain stops at a lead of 90 ps here, since the routed tree brings the SRAMs some 15 ps closer
+# each SRAM's clock gate takes its partition's clock net through a chain of small buffers beside the SRAM's pin,
+# long enough to clock the SRAM about 70 ps ahead of the partition's registers, so that the partition's writes meet
+# the SRAM's 50 ps hold; the chain stops at a lead of 90 ps here, since the routed tree brings the SRAMs some 15 ps
+# closer
 set insertion [view_insertion $::env(PART_SLOW_LIB) clk_link]
 dict for {index ram} $rams {
   set name [$ram getName]
-  set pin [$ram findITerm clk]
-  $pin connect [[[db_inst u_part$index] findITerm clk_link] getNet]
+  set gate [dict get $ram_gates $index]
+  set gate_pin [$gate findITerm CLK]
+  $gate_pin connect [[[db_inst u_part$index] findITerm clk_link] getNet]
   set partition_arrival [expr {[clock_arrival u_part$index/clk_link slow clk_link] + $insertion}]
-  set box [$pin getBBox]
+  set box [[$ram findITerm clk] getBBox]
   set side [expr {$index < 4 ? 2.0 : -2.0}]
   set location [list [expr {[ord::dbu_to_microns [$box xCenter]] + $side}] [ord::dbu_to_microns [$box yCenter]]]
   for {set stage 0} {$stage < 16} {incr stage} {
     estimate_parasitics -placement
     set arrival [clock_arrival $name/clk slow clk_link]
     if {$arrival >= $partition_arrival - 90} break
-    set_dont_touch [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+    set_dont_touch [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$gate getName]/CLK] \
       -location $location -buffer_name ram${index}_clock -net_name ram${index}_clock]
   }
   puts [format "u_ram%d: %d buffers, clock at %.1f ps, %.1f ps ahead of its partition's registers" \
