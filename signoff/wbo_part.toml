@@ -64,3 +64,8 @@ load_ff = 10
 top = "wbo_part_tb"
 files = ["tb/wbo_part_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# the estimate of the power breakdown before release 1.2, below the 4.5 mW target
+[[goal]]
+figure = "power_mw"
+max = 3.61
