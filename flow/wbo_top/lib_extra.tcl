@@ -1,3 +1,13 @@
+# the net that a clock net hangs from, through clock gates
+proc clock_source_net {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+  return $net
+}
+
 # stitch the scan flops on one clock net into as many chains as ports are given, each over an equal strip from the
 # west; a chain starts at the end of its strip nearer the die's middle, runs out along the strip's lower half and
 # back along its upper half, so both of its ends lie near the ports at the south center
@@ -7,7 +17,7 @@ proc scan_stitch_clock {clock_net inputs outputs no_last} {
   set flops {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
+    set net [clock_source_net [[$inst findITerm CLK] getNet]]
     if {$net eq "NULL" || [$net getName] ne $clock_net} continue
     lassign [inst_center $inst] x y
     lappend flops [list $x $y $inst]
