@@ -11,6 +11,7 @@ all: bench
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/equiv.mk
+-include tools/rtl_equiv.mk
 -include flow/wbo_part/part.mk
 -include flow/wbo_top/top.mk
 -include scripts/targets.mk
