@@ -41,7 +41,8 @@ function-top:
 top-early: top-synth
 	signoff run signoff/wbo_top.toml --early $(BUILD)/wbo_top/synth/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/so/top_early
 
-# every level from the RTL to GDS, the whole sign-off of each, and the project's own checks on the layouts
+# every level from the RTL to GDS, the whole sign-off of each, the project's own checks on the layouts, and the
+# proof of the RTL against release 1.1
 .PHONY: signoff
 signoff:
-	scripts/run_steps.sh part-signoff top-signoff flat targets scan phase xcheck
+	scripts/run_steps.sh part-signoff top-signoff flat targets scan phase xcheck rtl-equiv rtl-equiv-bad
