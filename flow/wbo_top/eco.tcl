@@ -18,9 +18,12 @@ write_spef $build/eco/routed.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/eco/routed.spef
 }
+# the timer reports no slew on a net under case analysis, so scan_en's tree is freed to be seen as sign-off sees it
+unset_case_analysis [get_ports scan_en]
 with_output_to_variable limits {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 }
+set_case_analysis 0 [get_ports scan_en]
 puts $limits
 set nets {}
 set crowded {}
