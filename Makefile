@@ -20,8 +20,9 @@ all: bench
 -include flow/power.mk
 
 # continuous integration
-CI_STEPS = unit function-part function-top model-check phase xcheck part-place part-equiv \
-  part-check part-early part-views-early top-early
+# after the unit tests, three chains side by side: the top's function checks, the partition's with the trace
+# check, and the partition flow through placement with its checks and the early runs, then the simulations
+CI_STEPS = unit function-top+function-part:model-check+part-place:part-equiv:part-check:part-early:part-views-early:top-early:phase:xcheck
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: test unit function-part function-top top-early
