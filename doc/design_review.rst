@@ -263,3 +263,128 @@ is made as a functional ECO, so several findings concern the layout.
      - go_err run (responses to an entry that already has its GO or its pull, ERROR bits 2, 3, 15:8 and
        31:24 read over APB and cleared by the link reset)
      - fixed in the interface
+
+Release 1.2: power and area recovery
+====================================
+
+Release 1.2 is a new implementation of both levels with the function of release 1.1 at the ports of both
+levels, and less power at the workload. The change was reviewed before it was made, and the plan was
+changed for each finding. The second table lists what was checked on the change itself once it was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 27 16 13
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - ``d2h_data`` is 0 in every cycle with its valid low, and so is ``mem_wdata`` when no write is
+       pending. A data register that loads only with valid would hold the last beat there instead, and
+       the mutant that forces its enable high changes only idle cycles, which the bench does not check.
+     - serious
+     - No toggle reduction on a register that drives a port of either level. The new RTL of each level is
+       proved equivalent to the RTL of release 1.1, register by register, with the clock gates read as
+       load enables.
+     - ``make rtl-equiv``, its failure on a wrong enable (``make rtl-equiv-bad``), mutant draws of both
+       levels
+     - fixed in the plan and the RTL
+   * - P2
+     - A target 15% below release 1.1 leaves the top's own logic out of reach of the plan's levers at a
+       full-rate workload.
+     - serious
+     - The target is 10% below release 1.1, and every lever's gain is estimated from the breakdown before
+       the goals are set. The breakdown shows that each SRAM counts 6.0 mW and the top's own logic
+       6.4 mW, and that the SRAM's clock pin is the largest single cost.
+     - power breakdown record, sign-off power figures of release 1.2 against the estimates
+     - fixed in the plan
+   * - P3
+     - Shrinking the partition's height alone breaks the 3:1 outline beyond a 10.8% cut.
+     - serious
+     - The floorplan sizes the partition from its cell area at 62% in the plan's 55:115 shape, so width and
+       height shrink together, and the top takes the partition's size by query.
+     - target check (utilization, outline, channels)
+     - fixed in the flow
+   * - P4
+     - A gate on the ``mem_*`` or port registers adds its delay to a skew that stands at 80 ps of 100.
+     - minor
+     - Those registers stay on ungated branches. The SRAM's own gate is part of the buffer chain that sets
+       its clock lead, which is measured at the SRAM pin.
+     - flat pair skew, sign-off clocks check
+     - fixed in the plan
+   * - P5
+     - A registered enable on the pull-to-data path breaks the 12-cycle latency.
+     - minor
+     - No enable adds a cycle on that path; the SRAM gate's enable is the chip enable itself.
+     - latency run (FIGURE pull_to_data_cycles)
+     - fixed in the plan
+   * - P6
+     - The table keeps pair state that each lower entry's allocation rewrites, not idle vectors.
+     - minor
+     - Each pair-state row of 16 bits or more gets its own gate, opened by the allocation of its entry or
+       a lower one. The rows load at 0.5% to 12.9% of clk_trk edges in the workload.
+     - power breakdown record, gated groups in the plan
+     - fixed in the RTL
+
+Checked on the change once it was made:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 35 16
+
+   * - id
+     - case
+     - severity
+     - finding
+     - covered by
+   * - P7
+     - Registers behind the new gates left untimed in shift mode, where ``scan_en`` holds every gate's test
+       enable at 1.
+     - checked
+     - The sign-off timing times them in both modes at both levels. The partition's worst shift hold is a
+       scan hop between two UQID groups behind different gates, at +3.7 ps. The flat shift sessions hold the
+       scan flops' own enables rather than the port, so the gates' test enables stay free there too.
+     - sign-off slack, flat timing
+   * - P8
+     - Fast-corner hold on the gated snoop queue and the data arbiter's slot registers.
+     - checked
+     - The slot registers are not gated. In the routed top the snoop queue's D pins meet hold at the fast
+       corner with at least +10.0 ps, and the slot registers with +28.4 ps.
+     - sign-off slack at the fast corner, flat timing
+   * - P9
+     - Setup at the clk_trk gates, whose enables come from the table's valid bits and, for the UQID gates,
+       from responses that cross from clk_link.
+     - checked
+     - The gating checks at the clk_trk gates have at least +764 ps of setup at the slow corner and +79 ps
+       of hold at the fast corner in the routed partition.
+     - gating checks of the sign-off timing
+   * - P10
+     - The limits add 3.0 mW to each SRAM on top of its Liberty view's 3.0 mW at the workload, so each SRAM
+       counts twice the requirement's 3 mW, and the top's own logic is 6.4 mW rather than the 30.5 mW
+       that a reading with 3.0 mW SRAMs gives.
+     - minor
+     - The breakdown and the goals count the SRAMs as the sign-off command does. The limit is unchanged.
+     - power breakdown record
+   * - P11
+     - The plan's lever table names the ingress lines, which are the slice port's input registers, and the
+       rules keep port registers ungated.
+     - minor
+     - The ingress lines stay ungated, so 0.5 mW of the breakdown is left where it is.
+     - plan, gated register groups
+   * - P12
+     - The SRAM's clock pin draws 2.86 mW whether or not the SRAM is selected, which no lever of the plan
+       covers.
+     - serious
+     - Each SRAM's clock runs through a gate enabled by its chip enable, inside ``wbo_line_ram``, and the top's
+       buffer chain sets the SRAM's clock lead at the pin behind the gate.
+     - sign-off power and clocks, flat pair skew, RTL proof against release 1.1 (with the SRAM's model)
+   * - P13
+     - Scan neighbours on different gated branches sit at different insertions, and hold repair pads the
+       hops between them.
+     - minor
+     - The partition's hold buffers rose from 573 to 1,331, of them 975 on scan hops. Their power is small
+       (hold buffers draw 0.04 mW in release 1.1), and chain order by gate was not tried in this release.
+     - hold buffer report of the partition flow

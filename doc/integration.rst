@@ -144,8 +144,8 @@ synchronizer or a request and acknowledge handshake, so the chip needs no relati
 Scan shift
 ----------
 
-In shift mode ``scan_en`` is high, clk_link and pclk run at 10 ns (100 MHz), and both clock gates of every
-partition are held open, so ``clk_slcN`` carries clk_link itself. ``scan_en`` is static in each mode. It
+In shift mode ``scan_en`` is high, clk_link and pclk run at 10 ns (100 MHz), and every clock gate of the block
+is held open, the divider gates of each partition among them, so ``clk_slcN`` carries clk_link itself. ``scan_en`` is static in each mode. It
 must be low in functional operation and must settle before the first shift edge.
 
 Resets

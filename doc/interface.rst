@@ -300,7 +300,7 @@ Every partition output is a register output. Every input is registered at the bo
      - 1
      - in
      - static
-     - scan shift enable, opens both clock gates
+     - scan shift enable, opens every clock gate
    * - ``scan_in``, ``scan_out``
      - 4
      - in, out

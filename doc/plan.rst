@@ -247,6 +247,66 @@ constraints they are generated clocks on the gate output pins, ``-edges {1 2 5}`
 (``clk_slcN`` at the top). Every path between clk_link, clk_trk and clk_slc is timed. A multicycle path is
 allowed only where an RTL enable marks it, with a written reason and a testbench assertion on that enable.
 
+Gated register groups
+---------------------
+
+From release 1.2, register groups that load in few cycles of the workload are clocked through gates of their
+own, also ``wbo_clock_gate`` instances. The groups were chosen from the power breakdown of release 1.1 (run
+record Power breakdown before release 1.2), and each has at least 16 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 30 24
+
+   * - group
+     - gates
+     - flops
+     - enable
+     - loads in the workload
+   * - table header fields (``addr_q``, ``kind_q``, ``poison_q`` of each entry)
+     - 25
+     - 1,225
+     - the entry's ``alloc_select``
+     - 0.5% of clk_trk edges each
+   * - table pair-state rows 8 to 24 (``age_q``, ``same_q``)
+     - 17
+     - 544
+     - allocation of the row's entry or a lower one
+     - 4.7% to 12.9%
+   * - UQIDs of each entry (``pull_q``, ``fwd_q``)
+     - 25
+     - 600
+     - the entry's ``pull_now`` or the registered ``snoop_valid``
+     - 1.1%
+   * - top snoop queue entries (``entry_q``)
+     - 4
+     - 244
+     - the link domain's reset, or a push to the entry
+     - 0.1%
+   * - SRAM clock, in ``wbo_line_ram``
+     - 8
+     - the SRAM
+     - the SRAM's chip enable ``ce``
+     - 24.3%
+
+The rules for a gated group follow.
+
+* A group with a synchronous reset has its domain's reset in the enable, so that the reset acts. The table's
+  header fields, pair state and UQIDs have no reset, and their enables are known once the table's valid bits
+  are reset.
+* An enable is a register output or a shallow function of registers, and reaches the gate before its clock.
+  The snoop match decision never feeds a gate. A forward is set only in a cycle with the registered snoop
+  valid, which opens every entry's UQID gate.
+* Registers at the ports of either level and the partition's ``mem_*`` registers stay on ungated branches,
+  and so do the slice port's ingress lines, which are the port's input registers.
+* No gate adds a cycle on the pull-to-data path. The SRAM's gate is enabled by the same chip enable that the
+  SRAM samples, and its clock lead is set at the SRAM pin behind the gate.
+* The test enable of every gate is ``scan_en``, so every gate is open in shift mode, and every gated register
+  stays on a chain and is timed in both modes. Gate enables are timed as clock gating checks at both corners.
+* Where a gate's enable is exactly the group's load condition (header fields, snoop queue), the registers load
+  on every edge of their gated clock. The pair state and the UQIDs keep their own load conditions behind the
+  gate, because the gate also opens for a lower entry's allocation or for a snoop.
+
 Resets
 ======
 
@@ -298,14 +358,14 @@ Modes and test
      - clk_link and pclk at 10 ns
      - ``scan_en`` = 1
 
-In shift mode every clk_link-derived flop shifts on clk_link through its open clock gate. Each partition
+In shift mode every clk_link-derived flop shifts on clk_link through its open clock gates. Each partition
 has four chains and the top has three clk_link chains and one pclk chain, on ``scan_in[35:0]`` and
 ``scan_out[35:0]`` with partition p's chain c at bit 4p+c and the top's chains at bits 32 to 35 (35 is the
 pclk chain). Chains never mix clk_link and pclk flops and never end on a synchronizer's first stage. The
 RTL carries the scan ports and ties ``scan_out`` to 0, and the flow replaces the flops and stitches the
 chains by location. The partition has 5,062 scan flops, so each of its chains is 1,265 or 1,266 flops long,
-12.7 us per load at 100 MHz, and the top's clk_link chains are 440 flops each (``make scan`` on the routed
-netlists of release 1.0).
+12.7 us per load at 100 MHz, and the top's clk_link chains hold 442, 443 and 443 flops (``make scan`` on the
+routed netlists of release 1.2, where the snoop queue's gated flops join the top's clk_link chains).
 
 In shift mode the open slice gate forwards clk_link itself as ``clk_slc_out``, and the slice launches and
 captures on it, so the partition's slice port counts from ``clk_slc_out`` at its pin in both modes. At the top
@@ -471,8 +531,32 @@ height is the SRAM band, the channel, the partition and ten rows above it for th
      - 89,933
      - 9.828 between partitions, 9.712 above the SRAM band
 
-The top's aspect ratio is 2.97. These are measured outlines of the routed layouts; the routed partition holds
-72% of its core, because port buffers and hold buffers are added after the floorplan.
+The top's aspect ratio is 2.97. These are measured outlines of the routed layouts of release 1.0.
+
+In release 1.2 the clock gates take over the load enables of the header fields and the snoop queue, and the
+partition's synthesized area falls from 3,359 to 3,230 um² (23,828 cells). The same rule at 62% gives a core of
+52.704 x 110.16 um, so width and height shrink together by 1.8%, and the top follows by query.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - level, release 1.2
+     - die (um)
+     - die area (um²)
+     - channels (um)
+   * - partition ``wbo_part``
+     - 54.864 x 112.320
+     - 6,162
+     -
+   * - top ``wbo_top``
+     - 508.194 x 171.990
+     - 87,404
+     - 9.648 between partitions, 9.712 above the SRAM band
+
+The top's aspect ratio is 2.95, and each SRAM (33.25 um wide) with its column logic stays below its
+partition. Port buffers and hold buffers are added after the floorplan, so the routed partition holds more
+of its core than the floorplan's 62%.
 
 Pins
 ----
@@ -532,34 +616,47 @@ partition's drop adds to the top's drop at its pins. That is 10.5 mV per level a
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 14 14 14 24
 
    * - consumer
-     - power
-     - current at 0.7 V
+     - release 1.1
+     - estimate for 1.2
+     - release 1.2
      - basis
-   * - SRAM at full load, each
-     - 3 mW
-     - 4.3 mA
-     - requirement
    * - partition, each
-     - 3.5 mW
-     - 5.0 mA
-     - estimate
-   * - top logic
-     - 3.5 mW
-     - 5.0 mA
-     - estimate
+     - 5.24 mW
+     - 3.61 mW
+     - 3.44 mW
+     - sign-off power, partition's own run
+   * - SRAMs, eight, Liberty
+     - 24.10 mW
+     - 6.81 mW
+     - 6.77 mW
+     - sign-off power, Liberty view
+   * - SRAMs, eight, added by the limits
+     - 24.00 mW
+     - 24.00 mW
+     - 24.00 mW
+     - 3.0 mW for each instance
+   * - top logic and clock tree
+     - 6.36 mW
+     - 6.08 mW
+     - 5.85 mW
+     - sign-off power, top's own cells
    * - whole unit
-     - 55 mW
-     - 79 mA
-     - estimate
+     - 96.37 mW
+     - 65.77 mW
+     - 64.14 mW
+     - sign-off power of the top, about 92 mA at 0.7 V
 
-The partition estimate counts clock power for about 450 clk_link, 4,300 clk_trk and 2,250 clk_slc flops
-at 1.3 fF each, and 25,000 cells switching 1.2 fF at 10% activity and half the link rate. The workload
-run's activity replaces it. At these currents the estimated drop is well under 1 mV inside a partition,
-and about 1 mV at the SRAM supply stripes when the M5 straps over each SRAM cross every M4 stripe. The
-strap pitch is therefore set by routing resources, and the static IR check decides.
+Release 1.1's figures and the estimates come from the breakdown before release 1.2 (run record Power breakdown
+before release 1.2), which also gives the shares by module, register group and clock domain. The workload runs
+the link at 34 GB/s, so each partition moves a quarter of its slice's peak rate, and most table, UQID and queue
+registers load in fewer than 1% of their clock edges. The clock gates of the groups in the section Gated
+register groups take 1.8 mW from each partition, and the SRAM's clock gate takes 17.3 mW from the eight SRAMs,
+whose Liberty view charges every clock edge. The limits add 3.0 mW to each SRAM on top of its Liberty power,
+so the SRAMs count 30.8 mW of the 64.1 mW. At these currents the drop stays well under the 1.5% of each level
+(sign-off IR check), and the strap pitch is set by routing resources.
 
 Budgets
 =======
