@@ -96,3 +96,86 @@ The flat check (``make flat``), the target check, the scan shift simulation, the
 four-state check ran on the same layouts in the same checkout at the same commit, and all passed
 (``runs/runs.csv``, row flat-release, and ``doc/phase_report.rst``). ``make handoff`` ran after it from the same
 build.
+
+Release notes, as the README gave them at release 1.0
+-----------------------------------------------------
+
+Release 1.0 is the tree of commit fd3a905, on which the sign-off command's release run (``make part-signoff
+top-signoff SIGNOFF_FLAGS=--release``) gives SIGNOFF PASS at both levels, with the release bars and nothing
+open. The layouts it judged were built at commit cc1d954 in a clean checkout with an empty build folder, and
+no layout stage reran after that, because no input of one changed. The commits after fd3a905 add documents,
+pictures and run records only. ``runs/release-1.0.rst`` records the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (release run)
+     - ``wbo_part``
+     - ``wbo_top``
+   * - verdict
+     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 30 checks passed
+   * - setup slack, slow corner
+     - +367.2 ps
+     - +80.9 ps
+   * - hold slack, fast corner
+     - +3.8 ps
+     - +5.8 ps
+   * - die area
+     - 6,377 um²
+     - 89,933 um²
+   * - power, workload at typical
+     - 5.24 mW
+     - 96.3 mW
+   * - mutants, all and control
+     - 29 of 30, 19 of 20
+     - 30 of 30, 20 of 20
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 100%, 99.1%
+
+Closed in this release: the updated limits with the die-area goals, pin timing of the top's functional slice
+ports, hold buffers at their causes, the bench's same-line decision, the status sample time, the partition
+channel checks, the flat check's pair skew and its bad inputs, layout scripts that stop on a name that
+matches nothing, the measured pull-to-data budget and sizes in the plan, the hand-off views, the integration
+notes and both job reports. What stays open is listed under Open items above.
+
+``make handoff`` ran after the release run from the same build, at commit fd3a905 with the two generated reports
+(``doc/path_groups.rst`` and ``doc/phase_report.rst``) regenerated in the checkout, and every readback passed. Its
+manifest, in short (the full one gives each file's whole hash, its layout and the stage that made it):
+
+.. code-block:: text
+
+   wbo_part layout 9ee1a47f12a4
+   wbo_top layout 9616d6383868
+
+   file                                 bytes  sha256
+   wbo_part/wbo_part.func.sdc            3820  21b95d29c6d5
+   wbo_part/wbo_part.gds             42940572  f054f9ce5f9f
+   wbo_part/wbo_part.lef               160123  ed300641f614
+   wbo_part/wbo_part.odb             71063462  9ee1a47f12a4
+   wbo_part/wbo_part.pwr.v            8899671  efefa084e5c5
+   wbo_part/wbo_part.shift.sdc           2811  491871b40746
+   wbo_part/wbo_part.v                3466621  d08ea91dec8f
+   wbo_part/wbo_part_fast.lib         2842352  f8ed03304947
+   wbo_part/wbo_part_fast.spef       54178673  afde70da032b
+   wbo_part/wbo_part_slow.lib         2763954  b3f3bf264d29
+   wbo_part/wbo_part_slow.spef       54178673  afde70da032b
+   wbo_part/wbo_part_typical.lib      2811121  3cc8d671d95a
+   wbo_part/wbo_part_typical.spef    54178673  afde70da032b
+   wbo_top/wbo_top.func.sdc              5675  5c8d626094d3
+   wbo_top/wbo_top.gds              113171680  b3d13f2b96e0
+   wbo_top/wbo_top.lef                 855599  411aa9bbdda5
+   wbo_top/wbo_top.odb              167667736  9616d6383868
+   wbo_top/wbo_top.pwr.v             33464431  97a3f64e443a
+   wbo_top/wbo_top.shift.sdc             5503  3f712b9a4d35
+   wbo_top/wbo_top.v                  1763217  bfc68579bcd5
+   wbo_top/wbo_top_fast.lib          14007614  4fd611a6a59a
+   wbo_top/wbo_top_fast.spef         50754930  528477f14dd9
+   wbo_top/wbo_top_slow.lib          14104765  4b63e28ccd78
+   wbo_top/wbo_top_slow.spef         50754930  528477f14dd9
+   wbo_top/wbo_top_typical.lib       14211824  bb44fb255d62
+   wbo_top/wbo_top_typical.spef      50754930  528477f14dd9
+
+   readback: every view read back, see READBACK.txt

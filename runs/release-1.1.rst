@@ -135,3 +135,125 @@ Top of release 1.1, ``wbo_top_eco`` (1,813 s, including the ECO's rebuild):
 
 The flat timing, targets, scan shift, divider phase runs and four-state check of ``make signoff`` followed on
 the released layouts and on the ECO's; the README gives their results.
+
+Release notes, as the README gave them at release 1.1
+-----------------------------------------------------
+
+Release 1.1 changes the top only, as a functional ECO on the routed and filled top of release 1.0. The top
+accepts the H2D response GO_ERR_WritePull, passes it to the partition as GO_WritePull in the same two cycles as
+any response, holds that partition's D2H request grants from edge 2 until the next link reset, so that no flag
+write behind the failed write goes out, and reports it in ``ERROR`` bit 3 and bits 31:24 (``doc/interface.rst``,
+sections Dependencies and Errors; ``doc/design_review.rst``, findings E1 to E6). The partition, its layout and
+its views are those of release 1.0.
+
+The RTL, bench and reference-model changes are the patches in ``eco/``, applied to a copy in the build folder.
+The stage ``functional_eco`` (``flow/wbo_top_eco/functional_eco.tcl``) inserts 68 gates and 8 scan flops into
+the released database by query, places them on sites freed from fillers, stitches the flops into top chain 32
+on one clock leaf, and reroutes only the touched nets. The equivalence check proves the result equal to the
+patched RTL, and the configuration ``signoff/wbo_top_eco.toml`` holds the locked limits of that name, a
+``[frozen]`` table whose start is the released top, goals on the frozen check's figures set from the script's
+count, and five faults of the change. ``runs/eco-go-err.rst`` records the ECO.
+
+Release 1.1 is the tree of commit 61fd1a6. In a clean checkout of it, ``make signoff SIGNOFF_FLAGS=--release``
+rebuilt the ECO from the released top's database (the same layout, a8a977c152f2, as the recorded run) and gave
+SIGNOFF PASS with the release bars for ``wbo_part``, ``wbo_top`` and ``wbo_top_eco``, so release 1.0 still
+passes beside it. Later commits add documents, run records, the generated reports and the picture below with
+its script. ``runs/release-1.1.rst`` records the run, and ``runs/eco-go-err.rst`` the ECO.
+
+.. image:: doc/images/wbo_top_eco.png
+   :width: 400
+
+The picture shows the 76 cells of the ECO in red among the top's cells (grey) and fillers (white), around the
+response input registers (``make eco-picture``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (release run)
+     - ``wbo_top`` (1.0)
+     - ``wbo_top_eco`` (1.1)
+   * - verdict
+     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 32 checks passed
+   * - cells added, removed, resized, moved
+     -
+     - 76, 0, 0, 0 (goals at most 76, 0, 0, 0)
+   * - nets rerouted
+     -
+     - 134 (goal at most 160)
+   * - placed cells (the sign-off command's count)
+     - 13,527
+     - 13,603
+   * - setup slack, slow corner
+     - +80.9 ps
+     - +80.0 ps
+   * - hold slack, fast corner
+     - +5.8 ps
+     - +3.1 ps
+   * - power, workload at typical
+     - 96.35 mW
+     - 96.37 mW
+   * - static IR drop
+     - 0.432%
+     - 0.432%
+   * - mutants, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - faults of the change caught
+     -
+     - 5 of 5
+   * - coverage, lines and branches
+     - 100%, 99.1%
+     - 100%, 99.1%
+   * - flat setup and hold, both corners (``make flat``, ``make eco-flat``)
+     - +80.9 ps, +3.8 ps
+     - +80.0 ps, +3.1 ps
+   * - flat skew, within clk_link and between domains
+     - 80.3 ps, 32.6 ps
+     - 80.3 ps, 32.2 ps
+   * - scan shift through all 36 chains
+     - pass, top chain 32 of 440 flops
+     - pass, top chain 32 of 448 flops
+
+The layout targets, the divider phase runs at RTL and on the routed netlists and the four-state check passed on
+both layouts in the same run (``make signoff``; ``doc/phase_report_eco.rst``, ``doc/path_groups_eco.rst``).
+
+``make eco-handoff`` built the hand-off views of release 1.1 from the same build at commit ae2c04e, with a clean
+tree, into ``build/handoff_eco``: the changed top's views and the partition's, which equal those of release 1.0
+but for the partition's SPEF, extracted again by the release run. Every readback passed. Its manifest, in short:
+
+.. code-block:: text
+
+   wbo_part layout 9ee1a47f12a4
+   wbo_top layout 1616781c01d6
+
+   file                                 bytes  sha256
+   wbo_part/wbo_part.func.sdc            3820  21b95d29c6d5
+   wbo_part/wbo_part.gds             42940572  f054f9ce5f9f
+   wbo_part/wbo_part.lef               160123  ed300641f614
+   wbo_part/wbo_part.odb             71063462  9ee1a47f12a4
+   wbo_part/wbo_part.pwr.v            8899671  efefa084e5c5
+   wbo_part/wbo_part.shift.sdc           2811  491871b40746
+   wbo_part/wbo_part.v                3466621  d08ea91dec8f
+   wbo_part/wbo_part_fast.lib         2842352  f8ed03304947
+   wbo_part/wbo_part_fast.spef       54178673  a7519a21d330
+   wbo_part/wbo_part_slow.lib         2763954  b3f3bf264d29
+   wbo_part/wbo_part_slow.spef       54178673  a7519a21d330
+   wbo_part/wbo_part_typical.lib      2811121  3cc8d671d95a
+   wbo_part/wbo_part_typical.spef    54178673  a7519a21d330
+   wbo_top/wbo_top.func.sdc              5671  2070e2af2b95
+   wbo_top/wbo_top.gds              113282148  0cb0006d470a
+   wbo_top/wbo_top.lef                 855599  411aa9bbdda5
+   wbo_top/wbo_top.odb              167763649  1616781c01d6
+   wbo_top/wbo_top.pwr.v             33461282  1a168c9f69b3
+   wbo_top/wbo_top.shift.sdc             5499  e99d67b9061c
+   wbo_top/wbo_top.v                  1776115  7f08834da054
+   wbo_top/wbo_top_fast.lib          14006145  0349df78b0de
+   wbo_top/wbo_top_fast.spef         50960637  46cfbe9becb1
+   wbo_top/wbo_top_slow.lib          14106327  7fda4d795da3
+   wbo_top/wbo_top_slow.spef         50960637  46cfbe9becb1
+   wbo_top/wbo_top_typical.lib       14216670  aa04705fb12f
+   wbo_top/wbo_top_typical.spef      50960637  46cfbe9becb1
+
+   readback: every view read back, see READBACK.txt
