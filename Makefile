@@ -42,8 +42,10 @@ function-top:
 top-early: top-synth
 	signoff run signoff/wbo_top.toml --early $(BUILD)/wbo_top/synth/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/so/top_early
 
-# every level from the RTL to GDS, the whole sign-off of each, the project's own checks on the layouts, and the
-# proof of the RTL against release 1.1
+# every level from the RTL to GDS, then side by side the whole sign-off of each level with the flat timing and
+# the target check (and doc/path_groups.rst), and the simulations on the layouts (and doc/phase_report.rst) with
+# the proof of the RTL against release 1.1
 .PHONY: signoff
 signoff:
-	scripts/run_steps.sh part-signoff top-signoff flat targets scan phase xcheck rtl-equiv rtl-equiv-bad
+	scripts/run_steps.sh part-final part-views top-final \
+	  part-signoff:top-signoff:flat:targets+scan:phase-report:xcheck:rtl-equiv:rtl-equiv-bad
