@@ -2,35 +2,35 @@ name,figure,value
 wbo_part,bench_link_gbps,34.01
 wbo_part,bench_pull_to_data_cycles,12
 wbo_part,bench_slice_gbps,17
-wbo_part,cell_area_um2,3993.42
-wbo_part,core_area_um2,6014.4
-wbo_part,die_area_um2,6377.03
+wbo_part,cell_area_um2,3950.39
+wbo_part,core_area_um2,5805.87
+wbo_part,die_area_um2,6162.32
 wbo_part,excepted_endpoints,0
 wbo_part,exceptions,2
-wbo_part,hold_slack_ns,0.003806
+wbo_part,hold_slack_ns,0.003652
 wbo_part,period_ns,0.941
-wbo_part,power_mw,5.23955
-wbo_part,setup_slack_ns,0.367201
-wbo_part,synth_cells,25014
-wbo_part,timed_endpoints,20952
-wbo_part,wire_length_um,195593
+wbo_part,power_mw,3.43999
+wbo_part,setup_slack_ns,0.385292
+wbo_part,synth_cells,23828
+wbo_part,timed_endpoints,21086
+wbo_part,wire_length_um,194548
 wbo_top,bench_link_gbps,34.01
 wbo_top,bench_pull_to_data_cycles,12
 wbo_top,bench_slice_gbps,17
-wbo_top,cell_area_um2,1598.78
-wbo_top,core_area_um2,89653.5
-wbo_top,die_area_um2,89932.8
+wbo_top,cell_area_um2,1613.89
+wbo_top,core_area_um2,87129.9
+wbo_top,die_area_um2,87404.3
 wbo_top,excepted_endpoints,9312
 wbo_top,exceptions,18
-wbo_top,hold_slack_ns,0.005835
+wbo_top,hold_slack_ns,0.004271
 wbo_top,max_delays_ns,0.941
 wbo_top,multicycles,7
 wbo_top,period_ns,0.941
-wbo_top,power_mw,96.3464
-wbo_top,setup_slack_ns,0.080939
-wbo_top,synth_cells,6689
-wbo_top,timed_endpoints,20996
-wbo_top,wire_length_um,440454
+wbo_top,power_mw,64.1414
+wbo_top,setup_slack_ns,0.116848
+wbo_top,synth_cells,6444
+wbo_top,timed_endpoints,21052
+wbo_top,wire_length_um,456606
 wbo_top_eco,bench_link_gbps,34.01
 wbo_top_eco,bench_pull_to_data_cycles,12
 wbo_top_eco,bench_slice_gbps,17
