@@ -26,5 +26,5 @@ top-reference-1.2,ec9c8f9,wbo_top,GDS + whole sign-off,25,13333,1572.5,517.21x17
 part-gated-1,58cecd9,wbo_part,GDS + sign-off power/slack/clocks,25,26591,3950.4,54.86x112.32,68.7,385.3,0,3.7,0,,PARTIAL: 3.44 mW (release 1.1: 5.24); 1331 hold buffers (release-1.2.rst)
 top-gated-1,58cecd9,wbo_top,GDS + sign-off power/slack/clocks,25,,,508.19x171.99,,86.4,0,6.2,0,,PARTIAL: 36.6 mW with partitions unpriced; 244 snoop queue flops on no chain (chain tracer)
 part-record-1.2,5e1d4ef,wbo_part,whole sign-off --record,25,26591,3950.4,54.86x112.32,68.7,385.3,0,3.7,0,0,SIGNOFF PASS; 3.44 mW against the goal of 3.61
-top-record-1.2a,13d62f6,wbo_top,whole sign-off --record,25,13694,1613.8,508.19x171.99,,116.9,0,4.3,0,0,FAIL: electrical (scan_en slew 340 ps against 320 ps on 8 pins; release-1.2.rst); 64.14 mW against the goal of 65.8
+top-record-1.2a,13d62f6,wbo_top,whole sign-off --record,25,13696,1613.8,508.19x171.99,,116.9,0,4.3,0,0,FAIL: electrical (scan_en slew 340 ps against 320 ps on 8 pins; release-1.2.rst); 64.14 mW against the goal of 65.8
 top-record-1.2,61e3af8,wbo_top,whole sign-off --record,25,13697,1613.9,508.19x171.99,,116.9,0,4.3,0,0,SIGNOFF PASS; 64.14 mW against the goal of 65.8
