@@ -33,27 +33,26 @@ RTL ``scan_out`` is tied to 0. Only the netlists carry the scan chains.
 Outline and pins
 ================
 
-The outline is 517.212 x 173.880 um (89,933 um², aspect ratio 2.97), with its origin at the lower left. These
-are the figures of the routed top of release 1.0 and of its whole sign-off run recorded in
-``runs/signoff.csv``, within the outline limit of
-90,000 um². The eight partitions stand in a row along the north edge at a pitch of 65.664 um, partition N at
-x = 0.864 + 65.664 N um, with their lower edges about 56.8 um above the origin. The SRAMs stand in a band
-along the south edge, each under its partition, with the column logic beside them. The standard-cell rows
-(0.27 um, site 0.054 um) run the whole width and stop one row short of the north and south edges, so that
-the grid ends clear of the pins there.
+The outline is 508.194 x 171.990 um (87,404 um², aspect ratio 2.95), with its origin at the lower left. These
+are the figures of the routed top of release 1.2 and of its whole sign-off run recorded in
+``runs/signoff.csv``, within the outline limit of 90,000 um². The eight partitions stand in a row along the
+north edge at a pitch of 64.512 um, partition N at x = 0.864 + 64.512 N um, with their lower edges about
+56.8 um above the origin. The SRAMs stand in a band along the south edge, each under its partition, with the
+column logic beside them. The standard-cell rows (0.27 um, site 0.054 um) run the whole width and stop one
+row short of the north and south edges, so that the grid ends clear of the pins there.
 
-Pins stand on the north and south edges only. The table is listed from the routed top of release 1.0.
+Pins stand on the north and south edges only. The table is listed from the routed top of release 1.2.
 
 ======= ====== ====== ============================================================================
 edge    layer  pins   place (x from the west edge)
 ======= ====== ====== ============================================================================
 north   M3     4,632  579 for each slice, on the M3 tracks of partition N's own slice pins and straight
-                      above them, from 2.853 um (``slc0_hdr[0]``) to 514.341 um (``slc7_valid``),
+                      above them, from 2.853 um (``slc0_hdr[0]``) to 505.305 um (``slc7_valid``),
                       ``clk_slcN`` among them near the middle of its partition
-south   M5     226    ``clk_link`` at x = 258.588 um, ``scan_en``, the scan ports and part of the
-                      CXL channels, between x = 232.140 and 284.364 um
-south   M3     374    ``pclk``, ``presetn``, ``link_rst_n``, the APB port and the rest of the CXL
-                      channels, between x = 232.137 and 284.409 um
+south   M5     194    ``clk_link`` at x = 254.076 um, ``scan_en``, the scan ports and part of the
+                      CXL channels, between x = 228.684 and 273.996 um
+south   M3     406    ``pclk``, ``presetn``, ``link_rst_n``, the APB port and the rest of the CXL
+                      channels, between x = 228.753 and 272.457 um
 east    none
 west    none
 ======= ====== ====== ============================================================================
@@ -104,12 +103,11 @@ clk_link
 
 clk_link comes from the chip PLL to the pin at the center of the south edge. Inside, one balanced tree
 serves the top's registers and the eight partition clock pins at the middle of each partition's south edge,
-and the top's registers are balanced with the partition leaves. The flat timing run on the layouts of
-release 1.0 (the row "flat-release" of the table of runs, and the Jacana-WBO clock path groups) measured a
-clk_link insertion of 381 ps and 383 ps for the divided clocks at the slow corner, against limits of 595 ps and
-715 ps. Over every pair of registers that exchange data the largest skew was 80.3 ps, an SRAM clock ahead of
-the partition register that drives it, and 32.6 ps between clk_link and a divided clock, within the 100 ps
-limit. The chip's clock tree must treat the ``clk_link`` pin as a sink that
+and the top's registers are balanced with the partition leaves. Each SRAM's clock runs through a clock gate
+enabled by its chip enable. The flat timing run on the layouts of release 1.2 (run record Release 1.2, and the
+Jacana-WBO clock path groups) measured a clk_link insertion of 387 ps and 395 ps for the divided clocks at the
+slow corner, against limits of 595 ps and 715 ps. Over every pair of registers that exchange data the largest
+skew was 41.3 ps within clk_link and 22.5 ps between clk_link and a divided clock, within the 100 ps limit. The chip's clock tree must treat the ``clk_link`` pin as a sink that
 carries this insertion, so that the link layer's registers are clocked with the block's port registers.
 
 clk_slcN
@@ -333,14 +331,15 @@ top's from the M7 pins, so the drop of the chip's own grid down to the M7 pins i
 ========== ======= ========== ==================================================
 level      limit   measured   run
 ========== ======= ========== ==================================================
-partition  1.5%    0.334%     whole sign-off, ``part-record`` in the table of runs
-top        1.5%    0.432%     whole sign-off, ``top-record`` in the table of runs
+partition  1.5%    0.219%     whole sign-off, ``part-record-1.2`` in the table of runs
+top        1.5%    0.334%     whole sign-off, ``top-record-1.2`` in the table of runs
 ========== ======= ========== ==================================================
 
-The same whole sign-off runs, recorded in ``runs/signoff.csv``, report 5.24 mW for each partition and 96.3 mW
-for the top with its partitions and SRAMs, on the bench's workload at 941 ps, about 139 mA at 0.7 V. Both the
-drop and the power count each SRAM at the 3 mW of the requirement, not at a measured figure, so they are
-estimates in that part.
+The whole sign-off runs of release 1.2, recorded in ``runs/signoff.csv``, report 3.44 mW for each partition and
+64.14 mW for the top with its partitions and SRAMs, on the bench's workload at 941 ps, about 92 mA at 0.7 V.
+Each SRAM counts its typical Liberty view's power (0.85 mW on the workload, with its clock gated by its chip
+enable) plus the 3.0 mW that the limits add to each instance, so the SRAMs' part of the drop and the power
+are estimates.
 
 Scan
 ====
@@ -358,7 +357,7 @@ bits      clock     chains  content
 35        pclk      1       every pclk scan flop of the top
 ========= ========= ======= ================================================================
 
-The chain lengths below are traced from the routed netlists of release 1.0 by the scan shift simulation
+The chain lengths below are traced from the routed netlists of release 1.2 by the scan shift simulation
 (``make scan``, chain files ``build/sim/scan/part.chains`` and ``top.chains``), which passed through all 36
 chains. The longest chain, 1,266 flops, takes 12.7 us to load at 100 MHz.
 
@@ -367,12 +366,10 @@ chains                     flops      note
 ========================== ========== ============================================
 each partition's four      1,265 or   alternating, 5,062 scan flops a partition
                            1,266
-top, clk_link (bits 32-34) 440 each; 448 on bit 32 in release 1.1
+top, clk_link (bits 32-34) 442, 443,  the snoop queue's gated flops among them
+                           443
 top, pclk (bit 35)         51
 ========================== ========== ============================================
-
-In release 1.1 the eight hold registers of the GO_ERR_WritePull change join chain 32 on one clock leaf
-(``make eco-scan`` traced and passed all 36 chains of the changed top).
 
 Every scan flop of the kit drives the next one from its inverted output, so a chain inverts once at every flop, and the traced chain file gives
 each chain's count of inversions.
@@ -387,9 +384,8 @@ Hand-off views
 
 ``make handoff`` collects the views below into ``build/handoff`` with a manifest of every file, the stage that
 made it and the commit, and reads each view back once in a session of its own (``READBACK.txt`` beside the
-manifest). The hand-off of release 1.0 was built from the released layouts, and the README quotes its manifest.
-``make eco-handoff`` builds the same views of release 1.1 into ``build/handoff_eco``, from the changed top and
-the partition of release 1.0, whose views are unchanged.
+manifest). The hand-off of release 1.2 was built from the released layouts, and its run record quotes the
+manifest.
 
 ===================== ===================================== ============================================
 view                  corners or modes                      note
@@ -426,15 +422,15 @@ the chip include it.
 Open items
 ----------
 
-The open items of release 1.0 that concern the integrator are listed here. The README lists them all.
+The open items that concern the integrator are listed here. The README lists them all.
 
 * The top's Liberty views time the slice ports against clk_link, because the partition's views present its
   slice registers on clk_link. The chip's constraints must keep the four-cycle allowance between each
   ``clk_slcN`` and clk_link that the top's functional constraints carry.
-* In shift mode the top's slice ports count from the mean clock arrival, since the specification's limits give
-  them pin timing in the functional mode only.
+* In shift mode the top's slice ports are timed at the pin with 1.5 ns each way by the specification's limits,
+  and the shift constraints give the outside 5 ns from the mean clock arrival, which holds that limit.
 * Every figure that rests on the SRAM is an estimate, since its model is typical only, and the SRAM cell of the
   GDS is empty.
-* Two partition mutants survive the release's draw (a slice-kind register load, which two equivalence runs
-  did not decide, and a lost reset that the prover decides only in some runs). Neither changes an output in
-  any bench run.
+* One partition mutant (a slice-kind register load, which two equivalence runs did not decide) and one top
+  mutant in a pair-state row of the table survive the release's draws. Neither changes an output in any bench
+  run.

@@ -369,8 +369,9 @@ routed netlists of release 1.2, where the snoop queue's gated flops join the top
 
 In shift mode the open slice gate forwards clk_link itself as ``clk_slc_out``, and the slice launches and
 captures on it, so the partition's slice port counts from ``clk_slc_out`` at its pin in both modes. At the top
-the specification's limits give the slice ports pin timing in the functional mode only, and in shift they
-count from the mean clock arrival like every other port.
+the specification's limits time the slice ports at the pin in both modes, 1.5 ns each way. The top's shift
+constraints are tighter still: they give the outside 5 ns of the 10 ns shift period from the mean clock
+arrival, as for every other port, and the sign-off check finds that they hold the limit.
 
 Interfaces
 ==========
