@@ -28,3 +28,7 @@ top-gated-1,58cecd9,wbo_top,GDS + sign-off power/slack/clocks,25,,,508.19x171.99
 part-record-1.2,5e1d4ef,wbo_part,whole sign-off --record,25,26591,3950.4,54.86x112.32,68.7,385.3,0,3.7,0,0,SIGNOFF PASS; 3.44 mW against the goal of 3.61
 top-record-1.2a,13d62f6,wbo_top,whole sign-off --record,25,13696,1613.8,508.19x171.99,,116.9,0,4.3,0,0,FAIL: electrical (scan_en slew 340 ps against 320 ps on 8 pins; release-1.2.rst); 64.14 mW against the goal of 65.8
 top-record-1.2,61e3af8,wbo_top,whole sign-off --record,25,13697,1613.9,508.19x171.99,,116.9,0,4.3,0,0,SIGNOFF PASS; 64.14 mW against the goal of 65.8
+part-release-1.2,ebe0446,wbo_part,RTL to GDS from an empty build folder + whole sign-off --release,25,26591,3950.4,54.86x112.32,68.0,385.3,0,3.7,0,0,SIGNOFF PASS; 3.44 mW (release-1.2.rst)
+top-release-1.2,ebe0446,wbo_top,RTL to GDS from an empty build folder + whole sign-off --release,25,13697,1613.9,508.19x171.99,,116.8,0,4.3,0,0,SIGNOFF PASS; 64.14 mW (release-1.2.rst)
+flat-release-1.2,ebe0446,both,flat timing,25,,,,,115.0,0,3.7,,,FLAT PASS; pair skew 41.3 ps; insertion 387.3 ps clk_link 394.8 ps divided
+ci-1.2,87faa7d,both,CI in a fresh clone with an empty home folder,25,,,,,,,,,,12 of 12 steps passed in 811 s (release-1.2.rst)
