@@ -351,15 +351,16 @@ Checked on the change once it was made:
    * - P8
      - Fast-corner hold on the gated snoop queue and the data arbiter's slot registers.
      - checked
-     - The slot registers are not gated. In the routed top the snoop queue's D pins meet hold at the fast
-       corner with at least +10.0 ps, and the slot registers with +28.4 ps.
+     - The slot registers are not gated. In a timing session on the released top's database and SPEF, the
+       snoop queue's D pins meet hold at the fast corner with at least +10.0 ps, and the slot registers with
+       +28.4 ps.
      - sign-off slack at the fast corner, flat timing
    * - P9
      - Setup at the clk_trk gates, whose enables come from the table's valid bits and, for the UQID gates,
        from responses that cross from clk_link.
      - checked
-     - The gating checks at the clk_trk gates have at least +764 ps of setup at the slow corner and +79 ps
-       of hold at the fast corner in the routed partition.
+     - In a timing session on the released partition's database and SPEF, the gating checks at the clk_trk
+       gates have at least +764 ps of setup at the slow corner and +79 ps of hold at the fast corner.
      - gating checks of the sign-off timing
    * - P10
      - The limits add 3.0 mW to each SRAM on top of its Liberty view's 3.0 mW at the workload, so each SRAM

@@ -9,6 +9,14 @@ corner, with extracted parasitics, at clk_link's signed-off period of 0.941 ns. 
 its sums match the sign-off figures to 0.001%. Glitch power is not counted, since the activity comes from a
 run without cell delays.
 
+The top with the GO_ERR_WritePull change folded into its RTL went through the flow and a whole sign-off run
+once at commit ec9c8f9, as the reference point of release 1.2: 96.28 mW, with clock 1.19, sequential 2.23 and
+combinational 2.84 mW in its own cells, setup +110.6 ps and hold +4.9 ps. That run ended in SIGNOFF FAIL on the
+levels check (the partition's passing run predates the merged top RTL that the partition's bench reads) and
+the record check (the figures moved from those of release 1.0), with every other check passed
+(``top-reference-1.2`` in the table of runs). Its breakdown differs from release 1.1's by less than 0.1 mW
+in every group, so the tables below keep release 1.1's.
+
 What the top's figure holds
 ---------------------------
 

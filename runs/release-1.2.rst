@@ -367,5 +367,5 @@ Open
 * The ingress lines stay ungated as port registers, and Vt and size recovery after routing was not run.
 * The reference run of the top at ec9c8f9 ended in SIGNOFF FAIL on ``levels`` and ``record`` and was not
   repeated.
-* The comment in the top's shift constraints above the slice ports still gives the limits of release 1.1;
-  the constraints themselves are tighter than the new limit and pass the sign-off check.
+* The comment in the top's shift constraints above the slice ports gave the limits of release 1.1 at
+  ebe0446. It was corrected after the release run, and no constraint changed with it.
