@@ -50,8 +50,7 @@ set_output_delay {*}$outside -max 5000 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
 # slice ports
-# the specification's limits give the slice ports pin timing in the functional mode only, so in shift they
-# count from the mean arrival like every other port
+# counted from the mean arrival like every other port, which is tighter than the limits' 1.5 ns at the pin
 foreach slice {0 1 2 3 4 5 6 7} {
     set outside [at_mean_arrival clk_slc$slice]
     set inputs [get_ports "slc${slice}_valid slc${slice}_hdr\[*\] slc${slice}_line\[*\]"]
