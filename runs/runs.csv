@@ -32,3 +32,4 @@ part-release-1.2,ebe0446,wbo_part,RTL to GDS from an empty build folder + whole 
 top-release-1.2,ebe0446,wbo_top,RTL to GDS from an empty build folder + whole sign-off --release,25,13697,1613.9,508.19x171.99,,116.8,0,4.3,0,0,SIGNOFF PASS; 64.14 mW (release-1.2.rst)
 flat-release-1.2,ebe0446,both,flat timing,25,,,,,115.0,0,3.7,,,FLAT PASS; pair skew 41.3 ps; insertion 387.3 ps clk_link 394.8 ps divided
 ci-1.2,87faa7d,both,CI in a fresh clone with an empty home folder,25,,,,,,,,,,12 of 12 steps passed in 811 s (release-1.2.rst)
+ci-1.2b,94f499b,both,CI in a fresh clone with an empty home folder,25,,,,,,,,,,12 of 12 steps passed in 686 s with nothing else running
