@@ -358,7 +358,8 @@ passed in 811 s, with the release run's top sign-off going on beside it. The thr
 (the top's function checks), 733 s (the partition's function checks and the trace check) and 535 s (the
 partition flow through placement, its checks, the early runs and the simulations).
 
-It ran again on commit 94f499b, the last commit of the release, with nothing else running: 12 of 12 steps
+It ran again on commit 94f499b, which holds every change of the release but this paragraph, with nothing
+else running: 12 of 12 steps
 passed in 686 s.
 
 Open
