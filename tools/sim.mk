@@ -1,7 +1,8 @@
 # simulation: the top-level bench in Verilator and in Poppy, the divider phase bench and the four-state check
 SIM_DIR = $(BUILD)/sim
 SIM_THREADS ?= 2
-SIM_PERIOD_NS ?= 0.941
+# the functional clk_link period in ns, from the period in ps that the top's functional constraints write once
+SIM_PERIOD_NS ?= $(shell awk 'BEGIN { p = "$(LINK_PERIOD_PS)"; if (p == "") exit 1; print p / 1000 }')
 
 SIM_RTL = rtl/wbo_pkg.sv $(filter-out rtl/wbo_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard tb/macros/*.sv))
 SIM_BENCH = tb/wbo_tb.sv
@@ -111,7 +112,7 @@ PHASE_GATE_FILES = $(SCAN_MODELS) rtl/wbo_pkg.sv tb/macros/fakeram7_64x256.sv $(
 # A run passes when that code is 0 and the log holds exactly one summary line, with verdict=pass.
 phase_loop = mkdir -p $(1) && rm -f $(1)/*.log; failed=""; \
   for run in $(2); do \
-    args="+$$(echo $$run | sed 's/,/ +/g') $(PHASE_EXTRA)"; \
+    args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD_NS) $(PHASE_EXTRA)"; \
     seed=$$(echo $$run | sed 's/.*seed=//'); \
     case $$run in four=*) mode="";; *) mode="--two-state=random:$$seed --two-state-module wbo_top";; esac; \
     poppy sim --threads 1 --build-threads $(SIM_THREADS) --cache $(1)/cache $(4) $$mode --top phase_tb --seed $$seed \
@@ -132,7 +133,7 @@ phase:
 xcheck:
 	@mkdir -p $(SIM_DIR)/xcheck
 	poppy sim --threads 1 --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/xcheck/cache --top phase_tb --seed 1 \
-	  $(SIM_RTL) tb/phase_tb.sv +xcheck +four +seed=1 > $(SIM_DIR)/xcheck/xcheck.log 2>&1 || { tail -20 $(SIM_DIR)/xcheck/xcheck.log; false; }
+	  $(SIM_RTL) tb/phase_tb.sv +xcheck +four +seed=1 +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/xcheck/xcheck.log 2>&1 || { tail -20 $(SIM_DIR)/xcheck/xcheck.log; false; }
 	@grep -v '^poppy: ' $(SIM_DIR)/xcheck/xcheck.log | tail -n 1 | grep -qx 'XCHECK PASS' || { tail -20 $(SIM_DIR)/xcheck/xcheck.log; false; }
 	@echo "xcheck pass"
 
