@@ -1,6 +1,11 @@
 # build/ is a link to a folder under /var/cache, made by hand
 BUILD ?= build
 THREADS ?= 4
+# the functional clk_link period in ps, read from the one line of the top's functional constraints that writes it
+LINK_PERIOD_PS := $(shell sed -n 's/^set link_period \([0-9.]*\)$$/\1/p' constraints/wbo_top.func.sdc)
+ifeq ($(LINK_PERIOD_PS),)
+$(error constraints/wbo_top.func.sdc writes no link_period)
+endif
 
 .PHONY: all bench phase model test ci
 

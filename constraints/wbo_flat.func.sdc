@@ -1,7 +1,12 @@
 source /opt/signoff/sdc.tcl
 
+# The clk_link period of this mode in ps, written once here. Every figure below that follows from the period is
+# derived from it: the divided clocks' periods, the setup uncertainty of 3% of each period, and the one-period
+# maximum delays on the link reset and the pclk crossings.
+set link_period 800
+
 # clk_link and pclk
-create_clock -name clk_link -period 941 [get_ports clk_link]
+create_clock -name clk_link -period $link_period [get_ports clk_link]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 # divided clocks, one clock over the eight partitions' gates
@@ -22,9 +27,9 @@ foreach slice {0 1 2 3 4 5 6 7} {
 set_propagated_clock [all_clocks]
 
 # uncertainty
-set_clock_uncertainty -setup 28.3 [get_clocks clk_link]
-set_clock_uncertainty -setup 56.5 [get_clocks clk_trk]
-set_clock_uncertainty -setup 113 [get_clocks {clk_slc clk_slc?}]
+set_clock_uncertainty -setup [expr {0.03 * $link_period}] [get_clocks clk_link]
+set_clock_uncertainty -setup [expr {0.03 * 2 * $link_period}] [get_clocks clk_trk]
+set_clock_uncertainty -setup [expr {0.03 * 4 * $link_period}] [get_clocks {clk_slc clk_slc?}]
 set_clock_uncertainty -setup 300 [get_clocks pclk]
 set_clock_uncertainty -hold 10 [all_clocks]
 
@@ -108,12 +113,12 @@ set_output_delay {*}$outside -min 0 $apb_outputs
 
 # link_rst_n is asynchronous at the pin and enters a two-stage synchronizer. Its wire to the first stage
 # is bounded and has no hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_ports link_rst_n]
+set_max_delay $link_period -ignore_clock_latency -from [get_ports link_rst_n]
 set_false_path -hold -from [get_ports link_rst_n]
 
 # pclk and clk_link are asynchronous, and every crossing passes a synchronizer or a request and acknowledge
 # handshake. Its data is bounded to one clk_link period and has no hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks pclk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_link]
+set_max_delay $link_period -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks pclk]
+set_max_delay $link_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_link]
 set_false_path -hold -from [get_clocks clk_link] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_link]

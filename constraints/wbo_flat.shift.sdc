@@ -1,5 +1,9 @@
 source /opt/signoff/sdc.tcl
 
+# The functional clk_link period in ps, written once here. It bounds the link reset and the pclk crossings, which
+# keep the bound of the functional mode in shift.
+set link_period 800
+
 # clk_link and pclk
 create_clock -name clk_link -period 10000 [get_ports clk_link]
 create_clock -name pclk -period 10000 [get_ports pclk]
@@ -92,12 +96,12 @@ set_output_delay {*}$outside -min 0 $apb_outputs
 
 # link_rst_n is asynchronous at the pin and enters a two-stage synchronizer. Its wire to the first stage
 # is bounded and has no hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_ports link_rst_n]
+set_max_delay $link_period -ignore_clock_latency -from [get_ports link_rst_n]
 set_false_path -hold -from [get_ports link_rst_n]
 
 # pclk and clk_link stay asynchronous in shift, and no chain mixes them. The crossings keep the bound of the
 # functional mode and have no hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks pclk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_link]
+set_max_delay $link_period -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks pclk]
+set_max_delay $link_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_link]
 set_false_path -hold -from [get_clocks clk_link] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_link]

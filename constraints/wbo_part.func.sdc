@@ -1,26 +1,30 @@
 source /opt/signoff/sdc.tcl
 
+# The clk_link period of this mode in ps, written once here. Every figure below that follows from the period is
+# derived from it: the divided clocks' periods and the setup uncertainty of 3% of each period.
+set link_period 800
+
 set trk_gate u_clocks.u_trk_gate.u_icg
 set slc_gate u_clocks.u_slc_gate.u_icg
 
 # clk_link
-create_clock -name clk_link -period 941 [get_ports clk_link]
-set_clock_uncertainty -setup 28.3 [get_clocks clk_link]
+create_clock -name clk_link -period $link_period [get_ports clk_link]
+set_clock_uncertainty -setup [expr {0.03 * $link_period}] [get_clocks clk_link]
 set_clock_uncertainty -hold 10 [get_clocks clk_link]
 
 # clk_trk is clk_link behind the phase gate that opens in phases 1 and 3, so it pulses on every second edge
 create_generated_clock -name clk_trk -source [get_ports clk_link] -edges {1 2 5} [get_pins $trk_gate/GCLK]
-set_clock_uncertainty -setup 56.5 [get_clocks clk_trk]
+set_clock_uncertainty -setup [expr {0.03 * 2 * $link_period}] [get_clocks clk_trk]
 set_clock_uncertainty -hold 10 [get_clocks clk_trk]
 
 # clk_slc is clk_link behind the phase gate that opens in phase 3 only, so it pulses on every fourth edge
 create_generated_clock -name clk_slc -source [get_ports clk_link] -edges {1 2 9} [get_pins $slc_gate/GCLK]
-set_clock_uncertainty -setup 113 [get_clocks clk_slc]
+set_clock_uncertainty -setup [expr {0.03 * 4 * $link_period}] [get_clocks clk_slc]
 set_clock_uncertainty -hold 10 [get_clocks clk_slc]
 
 # clk_slc_out forwards clk_slc to the slice, and the slice port is timed at this pin
 create_generated_clock -name clk_slc_out -source [get_pins $slc_gate/GCLK] -master_clock clk_slc -divide_by 1 [get_ports clk_slc_out]
-set_clock_uncertainty -setup 113 [get_clocks clk_slc_out]
+set_clock_uncertainty -setup [expr {0.03 * 4 * $link_period}] [get_clocks clk_slc_out]
 set_clock_uncertainty -hold 10 [get_clocks clk_slc_out]
 
 # derates

@@ -30,8 +30,8 @@
   "clocks": [
     {
       "port": "clk_link",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "pclk",

@@ -25,13 +25,18 @@ flat: flat-timing
 	python3 scripts/flat_check.py --runs $(FLAT)
 
 # the check on two bad copies of the functional constraints at the slow corner, which must fail it: clk_link cut
-# to 800 ps must fail setup, and registers clocked late must fail skew
+# below its period by the clk_link setup slack that the last flat run measured at the slow corner and 20 ps more
+# must fail setup, and registers clocked late must fail skew. Without a measured slack the check cannot run and fails.
 FLAT_BAD = $(FLAT)/bad
 flat-bad: flat-inputs
 	rm -rf $(FLAT_BAD) && mkdir -p $(FLAT_BAD)/period $(FLAT_BAD)/skew
-	sed 's/^create_clock -name clk_link -period 941 /create_clock -name clk_link -period 800 /' \
-	  constraints/wbo_flat.func.sdc > $(FLAT_BAD)/period.sdc
-	grep -q 'clk_link -period 800 ' $(FLAT_BAD)/period.sdc
+	period=$$(sed -n 's/^set link_period \([0-9.]*\)$$/\1/p' constraints/wbo_flat.func.sdc) && test -n "$$period" && \
+	slack=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["groups"]["clk_link"]["setup"]["wns"])' \
+	  $(FLAT)/func_slow/flat.json) && \
+	cut=$$(python3 -c "import math; print(int($$period - math.ceil(max($$slack, 0)) - 20))") && \
+	echo "flat-bad: clk_link $$period ps with $$slack ps of measured slack, cut to $$cut ps" && \
+	sed "s/^set link_period $$period\$$/set link_period $$cut/" constraints/wbo_flat.func.sdc > $(FLAT_BAD)/period.sdc && \
+	grep -q "^set link_period $$cut\$$" $(FLAT_BAD)/period.sdc
 	cat constraints/wbo_flat.func.sdc tests/cases/flat_skew_bad.sdc > $(FLAT_BAD)/skew.sdc
 	printf '%s\n' period skew | xargs -P $(THREADS) -I CASE sh -c \
 	  'FLAT_SDC=$(FLAT_BAD)/CASE.sdc FLAT_INPUTS=$(FLAT)/inputs.tcl scripts/timing_session.sh func_slow $(FLAT_BAD)/CASE'

@@ -94,7 +94,7 @@ $(HANDOFF)/$(1)/work/readback.inputs: $(HANDOFF)/$(1)/work/sdc.done FORCE
 $(HANDOFF)/$(1)/work/readback.done: $(HANDOFF)/$(1)/work/readback.inputs
 	rm -rf $(HANDOFF)/$(1)/readback && mkdir -p $(HANDOFF)/$(1)/readback
 	python3 scripts/handoff.py wrapper --netlist $(HANDOFF)/$(1)/$(1).v --design $(1) --out $(HANDOFF)/$(1)/work/$(1)_check.v
-	$$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_readback,$(1),block_$$(corner),flow/handoff/readback_block.tcl,HANDOFF_CORNER=$$(corner)))
+	$$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_readback,$(1),block_$$(corner),flow/handoff/readback_block.tcl,HANDOFF_CORNER=$$(corner) HANDOFF_PERIOD_PS=$(LINK_PERIOD_PS)))
 	$$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_readback,$(1),spef_$$(corner),flow/handoff/readback_spef.tcl,HANDOFF_CORNER=$$(corner) HANDOFF_MACRO_LIBS="$$(call handoff_libs_$(1),$$(corner))"))
 	$$(foreach mode,$(HANDOFF_MODES),$$(call handoff_readback,$(1),sdc_$$(mode),flow/handoff/readback_sdc.tcl,HANDOFF_MODE=$$(mode) $$(call handoff_corner_libs,$(1))))
 	$$(call handoff_readback,$(1),power,flow/handoff/readback_power.tcl,HANDOFF_MACRO_LEFS="$$(call handoff_lefs_$(1))")
@@ -110,7 +110,7 @@ $(eval $(call handoff_level,wbo_top))
 
 # the manifest and the readback report of both levels; a failed readback fails here
 $(HANDOFF)/done: $(HANDOFF)/wbo_part/work/readback.done $(HANDOFF)/wbo_top/work/readback.done FORCE
-	python3 scripts/handoff.py manifest --handoff $(HANDOFF) --levels wbo_part wbo_top --router "$(PNR_VERSION)"
+	python3 scripts/handoff.py manifest --handoff $(HANDOFF) --levels wbo_part wbo_top --router "$(PNR_VERSION)" --period-ps $(LINK_PERIOD_PS)
 	touch $@
 
 # the readbacks seen to fail on spoiled copies of the partition's views
@@ -120,8 +120,8 @@ HANDOFF_SPOILED = 'block_slow:without a shape' 'block_fast:missing' 'spef_slow:h
 handoff-bad: $(HANDOFF)/wbo_part/work/readback.done
 	python3 scripts/handoff.py spoil --folder $(HANDOFF)/wbo_part --out $(HANDOFF)/bad/wbo_part
 	mkdir -p $(HANDOFF)/bad/wbo_part/readback
-	$(call handoff_readback,bad/wbo_part,block_slow,flow/handoff/readback_block.tcl,HANDOFF_CORNER=slow)
-	$(call handoff_readback,bad/wbo_part,block_fast,flow/handoff/readback_block.tcl,HANDOFF_CORNER=fast)
+	$(call handoff_readback,bad/wbo_part,block_slow,flow/handoff/readback_block.tcl,HANDOFF_CORNER=slow HANDOFF_PERIOD_PS=$(LINK_PERIOD_PS))
+	$(call handoff_readback,bad/wbo_part,block_fast,flow/handoff/readback_block.tcl,HANDOFF_CORNER=fast HANDOFF_PERIOD_PS=$(LINK_PERIOD_PS))
 	$(call handoff_readback,bad/wbo_part,spef_slow,flow/handoff/readback_spef.tcl,HANDOFF_CORNER=slow HANDOFF_MACRO_LIBS=)
 	$(call handoff_readback,bad/wbo_part,sdc_func,flow/handoff/readback_sdc.tcl,HANDOFF_MODE=func $(call handoff_corner_libs,wbo_part))
 	$(call handoff_readback,bad/wbo_part,power,flow/handoff/readback_power.tcl,HANDOFF_MACRO_LEFS=)

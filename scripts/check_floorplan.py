@@ -5,6 +5,7 @@ import fnmatch
 import os
 import re
 import sys
+import tomllib
 
 UTILIZATION = 0.62
 UTILIZATION_TOLERANCE = 0.04
@@ -18,7 +19,7 @@ NORTH = ["slc_*", "clk_slc_out"]
 SOUTH_MIDDLE = "clk_link"
 NORTH_MIDDLE = "clk_slc_out"
 SYNC_FIRST = ["*sync*.stage[[]0[]]*"]
-CLOCKS = {"clk_link": 941.0, "clk_trk": 1882.0, "clk_slc": 3764.0}
+LIMITS = "signoff/wbo_part.limits.toml"
 KIT_LEFS = ["lef/asap7sc7p5t_28_L_1x_220121a.lef", "lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
 
 
@@ -186,12 +187,28 @@ def check_layers(layout, flow_script, report):
     report.item("routing layers", good, f"{flow_script} sets {ranges or 'no layers'}")
 
 
-def check_clocks(sdc, layout, report):
+def expected_period_ps(limits):
+    """The functional clk_link period of the specification's limits, in ps."""
+    with open(limits, "rb") as handle:
+        clocks = tomllib.load(handle).get("timing", {}).get("clock", [])
+    found = [clock["period_ns"] for clock in clocks if clock.get("name") == "clk_link" and "func" in clock.get("modes", [])]
+    if len(found) != 1:
+        raise SystemExit(f"{limits}: expected one functional clk_link period, found {len(found)}")
+    return round(found[0] * 1000.0, 3)
+
+
+def check_clocks(sdc, limits, layout, report):
     text = open(sdc).read()
     variables = dict(re.findall(r"^set (\w+) (\S+)$", text, re.M))
-    periods = dict((name, float(period)) for period, name in
-                   re.findall(r"create_clock -name \S+ -period (\S+) \[get_ports (\S+)\]", text))
-    report.item("clk_link period", periods.get("clk_link") == CLOCKS["clk_link"], f"{periods.get('clk_link')} ps")
+    periods = {}
+    for period, name in re.findall(r"create_clock -name \S+ -period (\S+) \[get_ports (\S+)\]", text):
+        try:
+            periods[name] = float(variables.get(period.lstrip("$"), period) if period.startswith("$") else period)
+        except ValueError:
+            periods[name] = None
+    expected = expected_period_ps(limits)
+    report.item("clk_link period", periods.get("clk_link") == expected,
+                f"{periods.get('clk_link')} ps, the specification's limits give {expected} ps")
     for name, edges in (("clk_trk", "1 2 5"), ("clk_slc", "1 2 9")):
         found = re.search(rf"create_generated_clock -name {name} .*-edges \{{{edges}\}} \[get_pins (\S+)/GCLK\]", text)
         inst = variables.get(found.group(1).lstrip("$"), found.group(1)) if found else None
@@ -279,6 +296,7 @@ def main():
     parser.add_argument("def_file", help="placed layout")
     parser.add_argument("--sdc", default="constraints/wbo_part.func.sdc")
     parser.add_argument("--flow", default="flow/wbo_part/floorplan.tcl")
+    parser.add_argument("--limits", default=LIMITS, help="the specification's limits, which give the clk_link period")
     parser.add_argument("--lef", action="append", help="cell LEF files (default: the kit's)")
     args = parser.parse_args()
     kit = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
@@ -288,7 +306,7 @@ def main():
     check_area(layout, sizes, report)
     check_pins(layout, report)
     check_layers(layout, args.flow, report)
-    check_clocks(args.sdc, layout, report)
+    check_clocks(args.sdc, args.limits, layout, report)
     check_chains(layout, outputs, report)
     print(f"{'FAIL' if report.failed else 'PASS'} {args.def_file}: {report.failed} of the checks failed")
     return 1 if report.failed else 0

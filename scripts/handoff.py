@@ -352,7 +352,7 @@ def manifest(args):
               'Each view was read back in a session of its own: the abstract and each Liberty view in a one-instance',
               'design, each SPEF onto the netlist, each resolved SDC onto the netlist with both corners\' parasitics,',
               'the netlist with supplies against the cell and macro abstracts, and the GDS in KLayout.', '',
-              'The one-instance designs time every port at zero delay outside against clk_link (941 ps). The pclk',
+              f'The one-instance designs time every port at zero delay outside against clk_link ({args.period_ps:g} ps). The pclk',
               'ports and the four-cycle slice ports are held to that too, so their slack there shows that the views',
               'time, not the margin that the block\'s own constraints give them.', '']
     (handoff / 'READBACK.txt').write_text('\n'.join(header + report))
@@ -491,6 +491,7 @@ def main():
     command.add_argument('--handoff', required=True)
     command.add_argument('--levels', nargs='+', required=True)
     command.add_argument('--router', required=True, help='version of the router')
+    command.add_argument('--period-ps', type=float, required=True, help='the functional clk_link period')
     command.set_defaults(run=manifest)
 
     args = parser.parse_args()

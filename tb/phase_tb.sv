@@ -124,14 +124,18 @@ module phase_tb;
   // clocks, the first clk_link edge is edge 1
   int cyc = 0;
 
+  // the clk_link period comes from +period_ns (release 1.2's 0.941 ns when none is given); half of it high
+  real period_ns = 0.941;
+  initial void'($value$plusargs("period_ns=%f", period_ns));
+
   initial begin
     #2.0;
     forever begin
       cyc = cyc + 1;
       clk_link = 1'b1;
-      #0.471;
+      #(period_ns / 2.0);
       clk_link = 1'b0;
-      #0.470;
+      #(period_ns - period_ns / 2.0);
     end
   end
 
@@ -520,7 +524,10 @@ module phase_tb;
 
   // reset schedule: power-up, four idle link resets released at each phase, then one with requests in flight
   int idle_lows [4] = '{32, 33, 47, 64};
-  real skews [6] = '{0.05, 0.3, 0.6, 0.9, 0.45, 0.2};
+  // release offsets after the clk_link edge, as fractions of the period (at 0.941 ns they are the earlier
+  // offsets of 0.05, 0.3, 0.6, 0.9, 0.45 and 0.2 ns), so that each lands inside the same cycle at any period
+  real skew_fractions [6] = '{0.053, 0.319, 0.638, 0.956, 0.478, 0.213};
+  real skews [6];
 
   initial begin
     int first_phase;
@@ -532,6 +539,7 @@ module phase_tb;
     end
     crd_out = '{0, 0, 0};
     #1.0;
+    foreach (skews[i]) skews[i] = skew_fractions[i] * period_ns;
     if (xcheck) begin
       repeat (4) @(posedge pclk);
       presetn <= 1'b1;

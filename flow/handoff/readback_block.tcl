@@ -75,8 +75,9 @@ if {![$inst isPlaced]} {
   readback_fail "u_block is not placed"
 }
 
-# every port at zero delay outside against clk_link, which also holds the slice ports to one cycle
-create_clock -name clk_link -period 941 [get_ports clk_link]
+# every port at zero delay outside against clk_link at the functional period that the make file reads from the
+# constraints, which also holds the slice ports to one cycle
+create_clock -name clk_link -period $::env(HANDOFF_PERIOD_PS) [get_ports clk_link]
 if {[llength [get_ports -quiet pclk]]} {
   create_clock -name pclk -period 10000 [get_ports pclk]
 }
