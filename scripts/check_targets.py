@@ -553,6 +553,46 @@ def check_over_partitions(results, top, library, part_name):
                  + (f": {detail}" if detail else ""))
 
 
+STREAM_LINE = re.compile(r"^stream2: slice (\d+) ([0-9.]+) GB/s, slice (\d+) ([0-9.]+) GB/s, link ([0-9.]+) GB/s$")
+PERIOD_LINE = re.compile(r"^SIGNOFF clock clk_link ([0-9.]+) \d+$")
+
+
+def limits_goal(path, name):
+    """The min of a goal in the specification's limits."""
+    with open(path, "rb") as handle:
+        goals = [goal for goal in tomllib.load(handle).get("goal", []) if goal.get("figure") == name]
+    if len(goals) != 1 or "min" not in goals[0]:
+        raise Unreadable(f"{path} has no one goal {name} with a min")
+    return float(goals[0]["min"])
+
+
+def check_stream(results, log_path, limits_path):
+    """The bench's two-slice streaming run has pass marks of its own below the limits' rates, so its printed
+    rates are held here to the limits' goals, in the sign-off bench log, at the limits' period."""
+    slice_min = limits_goal(limits_path, "bench_slice_gbps")
+    link_min = limits_goal(limits_path, "bench_link_gbps")
+    with open(limits_path, "rb") as handle:
+        clocks = tomllib.load(handle)["timing"]["clock"]
+    period = [clock["period_ns"] for clock in clocks if clock["name"] == "clk_link" and "func" in clock["modes"]]
+    lines = open(log_path).read().splitlines()
+    rates = [STREAM_LINE.match(line) for line in lines]
+    rates = [found for found in rates if found]
+    periods = [float(found.group(1)) for found in map(PERIOD_LINE.match, lines) if found]
+    if len(rates) != 1:
+        raise Unreadable(f"{log_path} has {len(rates)} streaming rate lines")
+    if not periods or len(period) != 1:
+        raise Unreadable(f"{log_path} gives no clk_link period, or the limits give not one")
+    ends_pass = [line for line in lines if line.startswith("BENCH ")] == ["BENCH PASS"]
+    found = rates[0]
+    slices = {int(found.group(1)): float(found.group(2)), int(found.group(3)): float(found.group(4))}
+    link = float(found.group(5))
+    good_period = abs(periods[0] - period[0]) <= 0.01 * period[0]
+    results.item("streaming rates", ends_pass and good_period and min(slices.values()) >= slice_min and link >= link_min,
+                 ", ".join(f"slice {index} {rate:.2f}" for index, rate in sorted(slices.items())) +
+                 f", link {link:.2f} GB/s at clk_link {periods[0]:g} ns, against at least {slice_min:g} a slice and "
+                 f"{link_min:g} at the link at {period[0]:g} ns; the run {'passed' if ends_pass else 'did not pass'}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--part-def", default="build/wbo_part/final/wbo_part.def")
@@ -561,6 +601,10 @@ def main():
     parser.add_argument("--part-lef", default="build/wbo_part/views/wbo_part.lef")
     parser.add_argument("--part-report", default="build/signoff/wbo_part/report.json")
     parser.add_argument("--top-report", default="build/signoff/wbo_top/report.json")
+    parser.add_argument("--stream-log", default="build/signoff/wbo_top/bench/run.test=stream2.log",
+                        help="the sign-off bench log of the two-slice streaming run")
+    parser.add_argument("--limits", default=os.path.join(SIGNOFF_CONFIGS, "wbo_top.limits.toml"),
+                        help="the specification's limits of the top, which give the rates and the period")
     parser.add_argument("--lef", action="append", help="technology, cell and SRAM LEF (default: the kit's)")
     args = parser.parse_args()
     kit = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
@@ -586,6 +630,7 @@ def main():
                 PART_TOP_LAYER, "partition")
     results.run("top signal layers", check_top_layer, args.top_report, args.top_def, library, TOP_TOP_LAYER, "top")
     results.run("top over partitions", check_over_partitions, top, library, part.design)
+    results.run("streaming rates", check_stream, args.stream_log, args.limits)
     print(f"{'FAIL' if results.failed else 'PASS'} layout targets: {results.failed} of the checks failed")
     return 1 if results.failed else 0
 

@@ -6,14 +6,15 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 CASES = "tests/cases/targets_"
 CHECKS = ["partition utilization", "partition abstract", "top channels", "top outline", "partition slvt share",
           "top slvt share", "partition ir drop", "top ir drop", "ir drop sum", "partition signal layers",
-          "top signal layers", "top over partitions"]
+          "top signal layers", "top over partitions", "streaming rates"]
 
 
-def run_check(part="good", top="good", netlist="good", part_report="part_good", top_report="top_good"):
+def run_check(part="good", top="good", netlist="good", part_report="part_good", top_report="top_good", stream="good"):
     command = [sys.executable, "scripts/check_targets.py", "--part-lef", f"{CASES}blocks.lef",
                "--part-def", f"{CASES}part_{part}.def", "--top-def", f"{CASES}top_{top}.def",
                "--part-netlist", f"{CASES}part_{netlist}.v", "--part-report", f"{CASES}{part_report}.json",
-               "--top-report", f"{CASES}{top_report}.json"]
+               "--top-report", f"{CASES}{top_report}.json", "--stream-log", f"{CASES}stream_{stream}.log",
+               "--limits", "signoff/wbo_top.limits.toml"]
     run = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     print(run.stdout, run.stderr)
     return run
@@ -31,7 +32,7 @@ def test_good_layout_passes():
 
 
 def test_bad_layout_fails_every_check():
-    run = run_check("bad", "bad", "bad", "part_bad", "top_bad")
+    run = run_check("bad", "bad", "bad", "part_bad", "top_bad", "low")
     assert run.returncode == 1
     for check in CHECKS:
         assert f"FAIL {check}:" in run.stdout
@@ -93,3 +94,28 @@ def test_unreadable_route_fails():
     run = run_check(top="unreadable")
     assert run.returncode == 1
     assert "FAIL inputs: cannot read" in run.stdout
+
+
+def test_streaming_rates_below_the_limits_fail():
+    """A slice that loses one line in six streams at 16.9 GB/s, which the bench's own marks pass."""
+    run = run_check(stream="low")
+    assert run.returncode == 1
+    assert "FAIL streaming rates: slice 2 16.93, slice 5 20.00, link 36.93 GB/s" in run.stdout
+
+
+def test_streaming_rates_at_another_period_fail():
+    run = run_check(stream="old_period")
+    assert run.returncode == 1
+    assert "FAIL streaming rates:" in run.stdout and "at clk_link 0.941 ns" in run.stdout
+
+
+def test_failed_streaming_run_fails():
+    run = run_check(stream="failed")
+    assert run.returncode == 1
+    assert "FAIL streaming rates:" in run.stdout and "did not pass" in run.stdout
+
+
+def test_missing_streaming_line_fails():
+    run = run_check(stream="missing")
+    assert run.returncode == 1
+    assert "FAIL streaming rates: cannot run" in run.stdout
