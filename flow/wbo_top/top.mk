@@ -26,9 +26,13 @@ top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final/wbo_top.gds
 top-picture: $(TOP_BUILD)/final/wbo_top.png $(BUILD)/wbo_part/final/wbo_part.png
 
-# synthesis: partitions and SRAMs stay black boxes, declared from their port lists
+# synthesis: partitions and SRAMs stay black boxes, declared from their port lists.
+# Synthesis builds the top's clk_link logic with 40 ps of setup margin beyond the constraints' uncertainty. Its own
+# estimate met 800 ps with 2 ps to spare on the 32-bit status counters, which it built as a ripple of 22 gates,
+# and the routed layout of release 1.2 missed them by 20 ps at that period (runs/speed-grade.rst).
+SYNTH_MARGIN_wbo_top = 40
 $(TOP_BUILD)/synth.inputs: FORCE
-	@$(call top_inputs,$@,$(TOP_RTL) rtl/wbo_part.sv tb/macros/fakeram7_64x256.sv constraints/wbo_top.func.sdc $(SYNTH_FILES),$(TOP_RTL) $(SYNTH_VERSION))
+	@$(call top_inputs,$@,$(TOP_RTL) rtl/wbo_part.sv tb/macros/fakeram7_64x256.sv constraints/wbo_top.func.sdc $(SYNTH_FILES),$(TOP_RTL) $(SYNTH_VERSION) margin $(SYNTH_MARGIN_wbo_top))
 
 $(TOP_BUILD)/synth/synth.v: $(TOP_BUILD)/synth.inputs
 	mkdir -p $(TOP_BUILD)/synth
