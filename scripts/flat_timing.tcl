@@ -184,3 +184,8 @@ foreach group $clocks {
 report_clock_skew -setup -digits 1 > $out/skew.rpt
 report_clock_skew -hold -digits 1 >> $out/skew.rpt
 report_clock_latency -digits 1 > $out/latency.rpt
+
+# the speed-grade record's near-failing paths and port-register windows, when asked for
+if {[info exists ::env(NEAR_SLACK_PS)]} {
+  source scripts/near_paths.tcl
+}

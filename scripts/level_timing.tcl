@@ -49,3 +49,8 @@ puts $record [json::write object level [json::write string $level] mode [json::w
   corner [json::write string $corner] sdc [json::write string constraints/$level.$mode.sdc] \
   groups [json::write object {*}$groups] exceptions $exceptions]
 close $record
+
+# the speed-grade record's near-failing paths and port-register windows, when asked for
+if {[info exists ::env(NEAR_SLACK_PS)]} {
+  source scripts/near_paths.tcl
+}
