@@ -6,7 +6,7 @@ FLAT_TOP_FLAGS ?=
 PATH_GROUPS ?= doc/path_groups.rst
 PATH_GROUPS_FLAGS ?=
 
-.PHONY: flat flat-inputs flat-timing flat-bad
+.PHONY: flat flat-inputs flat-timing flat-bad speed-grade
 
 # each level's netlist and parasitics, sign-off's where it judged the current layout
 flat-inputs:
@@ -45,3 +45,14 @@ flat-bad: flat-inputs
 	! python3 scripts/flat_check.py --runs $(FLAT_BAD)/skew --sessions func_slow > $(FLAT_BAD)/skew/check.txt
 	grep -E '^MISS func_slow: skew -?[0-9.]+ ps between .* is over 100 ps' $(FLAT_BAD)/skew/check.txt
 	tail -n 1 $(FLAT_BAD)/period/check.txt $(FLAT_BAD)/skew/check.txt
+
+# the speed-grade session: every functional session again with the setup endpoints under NEAR_SLACK_PS listed with
+# their paths, and the port-register clock arrivals, grouped by class against a window of 5% of the period
+NEAR_SLACK_PS ?= 30
+SPEED_SESSIONS = func_slow func_fast wbo_top_func_slow wbo_top_func_fast wbo_part_func_slow wbo_part_func_fast
+speed-grade: flat-inputs
+	rm -rf $(addprefix $(FLAT)/,$(SPEED_SESSIONS))
+	printf '%s\n' $(SPEED_SESSIONS) | NEAR_SLACK_PS=$(NEAR_SLACK_PS) \
+	  xargs -P $(THREADS) -I SESSION scripts/timing_session.sh SESSION $(FLAT) $(FLAT_VIEWS)
+	python3 scripts/speed_grade.py --runs $(FLAT) --inputs $(FLAT)/inputs.json \
+	  --window-ps $$(awk 'BEGIN { print 0.05 * $(LINK_PERIOD_PS) }') --json $(FLAT)/classes.json | tee $(FLAT)/speed_grade.txt

@@ -71,6 +71,10 @@ def unit(name, level):
     """The unit of an instance or port name: part/UNIT, top/UNIT, or port/NAME."""
     if name.startswith("port:"):
         return "port/" + re.sub(r"\[.*", "", name[5:])
+    if level == "wbo_top" and re.fullmatch(r"u_part\d+", name):
+        return "part/pin of the view"
+    if level != "wbo_part" and re.fullmatch(r"u_ram\d+", name):
+        return "top/sram"
     side = "part" if level == "wbo_part" else "top"
     if level == "flat" and "/" in name:
         side, name = "part", name.split("/", 1)[1]
@@ -133,13 +137,14 @@ def main():
     parser.add_argument("--inputs", required=True, help="inputs.json of the sessions (layouts of both levels)")
     parser.add_argument("--window-ps", type=float, required=True, help="the port-register window")
     parser.add_argument("--json", help="write the classes here too")
+    parser.add_argument("--sessions", nargs="+", default=SESSIONS, help="functional sessions to read")
     args = parser.parse_args()
     folder = pathlib.Path(args.runs)
     inputs = json.loads(pathlib.Path(args.inputs).read_text())
     places = Places(read_def(inputs["wbo_top"]["layout"]), read_def(inputs["wbo_part"]["layout"]))
 
     classes = {}
-    for session in SESSIONS:
+    for session in args.sessions:
         for row in read_paths(folder, session, places):
             key = (session, row["group"], row["from"], row["to"])
             classes.setdefault(key, []).append(row)
@@ -162,7 +167,7 @@ def main():
                   f"{worst['end']}; cells: " + " ".join(m for _, m in worst["cells"][1:-1])]
     lines += ["", f"Port-register clock arrivals against their mean (window {args.window_ps:g} ps)", ""]
     body = []
-    for session in SESSIONS:
+    for session in args.sessions:
         path = folder / session / "windows.tsv"
         for number, line in enumerate(path.read_text().splitlines(), 1):
             if line.startswith("#"):

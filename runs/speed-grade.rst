@@ -1,0 +1,194 @@
+Speed grade: timing session on release 1.2 at 1.25 GHz
+=======================================================
+
+Before any change for release 1.3, the routed databases of release 1.2 (its release run at commit ebe0446,
+from a clean checkout) were timed at the new clocks: clk_link 800 ps with 24 ps of setup uncertainty, clk_trk
+1,600 ps with 48 ps, clk_slc 3,200 ps with 96 ps, pclk and the shift mode unchanged. The sessions are those of
+the flat check (``scripts/timing_session.sh`` with ``scripts/flat_timing.tcl`` and ``scripts/level_timing.tcl``):
+each level alone and the flat design (every partition with the top), in both modes and at both corners, on
+the netlists and the parasitics that release 1.2's sign-off extracted. They read the constraints of commit
+f5e3d4e with the period written once (``set link_period 800``), and with the scan ports of release 1.2 (470 ps
+in and out in the functional mode). ``make speed-grade`` repeats the functional sessions with
+``NEAR_SLACK_PS=30``: ``scripts/near_paths.tcl`` lists every setup endpoint under 30 ps with its worst path, and
+the clock arrivals of the registers on each port interface; ``scripts/speed_grade.py`` groups them by class.
+Wire span is the sum of the Manhattan distances between the placed origins of consecutive cells of a path, a
+lower bound of its routed wire.
+
+The sessions ran at 05:33 to 06:05 UTC on 2026-12-21. The first layout run of the partition at 800 ps started
+beside them at 05:37, and the first top run with the fixes below at 05:50, after the level sessions had shown
+both classes of the top; the flat sessions, which showed the same two classes and no other, ended at 06:05.
+
+Slack by path group at 800 ps
+-----------------------------
+
+Worst setup and hold slack in ps, release 1.2's layouts at the new clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - session
+     - clk_link setup
+     - clk_trk setup
+     - clk_slc setup
+     - hold (worst group)
+   * - partition, slow
+     - +248.6
+     - +199.6
+     - +433.3
+     - +21.9
+   * - partition, fast
+     - +370.0
+     - +424.6
+     - +561.1
+     - +3.7
+   * - top, slow
+     - -19.9
+     - (none)
+     - (slice ports +1,385)
+     - +20.9
+   * - top, fast
+     - +106.4
+     - (none)
+     - (slice ports +1,485)
+     - +4.3
+   * - flat, slow
+     - -21.7 (11 failing, TNS -104.3)
+     - +108.4 (from clk_link)
+     - +433.3
+     - +20.9
+   * - flat, fast
+     - +100.0
+     - +414.7
+     - +561.1
+     - +3.7
+
+The shift mode has over 4 ns of setup slack in every session; its hold figures do not depend on the period.
+The flat pairs at the slow corner: clk_link to clk_trk +108.4 ps (the plan's estimate was about +100),
+clk_link to clk_slc +433.3, clk_trk and clk_slc to clk_link and between the divided clocks all over +400 ps,
+pclk crossings over +400 ps against their one-period bound.
+
+Endpoints under 30 ps, by class
+-------------------------------
+
+Printed by ``scripts/speed_grade.py`` from the sessions (excerpt; no session at the fast corner and no
+partition session has an endpoint under 30 ps):
+
+.. code-block:: text
+
+   session            group              start unit    end unit              ends  worst ps  cells (logic)  span um  Vt of worst path
+   func_slow          clk_link>clk_link  port/scan_in  part/snoop            6     -21.7     8 (0)          304      LVT 5, SLVT 4, port 1
+   func_slow          clk_link>clk_link  top/snoop     top/status            2     -19.9     22 (22)        56       LVT 3, SLVT 21
+   func_slow          clk_link>clk_link  port/scan_in  part/send             1     -19.2     5 (0)          238      LVT 6, port 1
+   func_slow          clk_link>clk_link  top/req_arb   top/status            2     -10.3     24 (24)        66       LVT 3, SLVT 23
+   wbo_top_func_slow  clk_link>clk_link  top/snoop     top/status            2     -19.9     22 (22)        56       LVT 3, SLVT 21
+   wbo_top_func_slow  clk_link>clk_link  port/scan_in  part/pin of the view  4     -16.6     4 (0)          292      SLVT 4, macro 1, port 1
+   wbo_top_func_slow  clk_link>clk_link  top/req_arb   top/status            2     -10.3     24 (24)        66       LVT 3, SLVT 23
+
+Two classes, both at the top's clk_link, and no other endpoint of any session under 30 ps:
+
+1. Scan inputs in the functional mode (7 flat endpoints, worst -21.7 ps). ``scan_in[1]`` to the scan input of
+   the first flop of partition 0's chain 1, through four top buffers (12x and 6x, SLVT) and two partition
+   buffers, 304 um of span from the south-center pin to the partition's pin and on to the flop, no logic. The
+   delay is wire and buffers; the budget is the project's: the top's functional constraints gave the scan ports
+   470 ps outside, the CXL output figure, which the requirements do not set for scan ports.
+2. The status counters (4 endpoints, worst -19.9 ps). ``u_snoop.in_valid_q`` and ``u_req_arb.out_valid_q`` to bits
+   31 and 30 of ``snoop_count_q`` and ``req_count_q`` in ``u_status``: 22 and 24 cells of logic, all but three SLVT,
+   56 and 66 um of span. Synthesis built each 32-bit increment as a ripple of OR gates. Synthesized at 800 ps
+   from release 1.2's RTL (the first top run of this release), its closing note said that the clock was met
+   with 2 ps to spare, while its own timing report listed ``req_count_q[31]`` at -18.3 ps; the routed layout of
+   release 1.2 misses by 20 ps. Depth, not wire, sets this class.
+
+Causes and fixes chosen
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - class
+     - fix
+     - estimated gain
+   * - scan inputs, functional mode
+     - The budget is set from what the tester does with the scan ports in the functional mode. It changes
+       ``scan_in`` and strobes ``scan_out`` only while it shifts, in the shift mode, and holds ``scan_in`` through
+       the functional cycles of a capture; with ``scan_en`` low every scan flop takes its functional input. The
+       ports carry no data at the clk_link rate in this mode, so they are static there, as ``link_rst_n`` is: a
+       bound of half a shift cycle (5 ns, the shift mode's budget) with ``set_max_delay -ignore_clock_latency``
+       and no hold check, with the reason above the lines in the top's and the flat functional constraints.
+       This was set before any cell was changed for the class. The shift mode keeps its 5 ns budgets.
+     - The class leaves the clk_link group: from -21.7 ps to a bound of 5 ns on paths of about 0.5 ns.
+       Its cells are buffers, so no cell change is needed.
+   * - status counters
+     - Synthesis of the top with 40 ps more setup margin on clk_link than the constraints give
+       (``SYNTH_MARGIN_wbo_top`` in the top's make file), so that it builds the counters' carry network wide.
+       The register values are those of release 1.2 in every cycle; the RTL is unchanged.
+     - At least the 20 ps missed. Synthesis with the margin shortened the counter path by 51 ps by its own
+       timing report (``req_count_q[31]`` from 777.9 to 726.9 ps of arrival).
+   * - every other path
+     - none
+     - The next class lies above 30 ps at both corners, so the flat clk_link slack after both fixes is
+       estimated at about +25 to +30 ps at the slow corner.
+
+No class needed SLVT beyond what the flow gives, useful skew, placement bounds or layer assignment, and none
+was applied.
+
+Port-register windows
+---------------------
+
+For each port interface, the clock arrival (midway between early and late) of every register that its inputs
+reach or that drives its outputs, against the interface's mean. The window is 40 ps (5% of 800 ps). Worst
+distance from the mean, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - interface
+     - slow
+     - fast
+     - register
+   * - top, CXL inputs (91 registers)
+     - 5.7
+     - 4.5
+     - ``u_snoop.in_q[60]``
+   * - top, CXL outputs (349)
+     - 4.4
+     - 3.4
+     - ``u_snoop.out_uqid_q[5]``
+   * - top, APB in and out (47, 34)
+     - 0.6
+     - 0.6
+     - ``u_apb``
+   * - partition, south inputs (119)
+     - 2.4
+     - 3.9
+     - ``u_response.slot_uqid[11]``, ``u_snoop.port_addr[40]``
+   * - partition, south outputs (351)
+     - 5.0
+     - 4.4
+     - ``u_tracker.req_addr[20]``
+   * - partition, slice inputs (1,689), flat slice ports of each partition
+     - 3.6
+     - 3.3
+     - ``u_ingress.slot_line``
+
+Every interface lies within 6 ps of its mean, far inside the 40 ps window. No boundary register lies between
+40 and 47 ps from its interface's mean; the 51.8 ps spread of clk_link registers inside one partition at the
+fast corner is a spread over all its registers, not over those on port paths.
+
+Reset and phase mark fan-out
+----------------------------
+
+Timed on the top alone at the slow corner at 800 ps (a session that reads the top's netlist, parasitics and
+the partition's view):
+
+- The link reset leaves the synchronizer through ``u_reset.pipe_q`` (the top's own reset, 1,001 endpoints, worst
+  +680.0 ps) and one register per partition, ``u_reset.part_q[0..7]`` (16 endpoints, worst +438.2 ps to
+  ``u_part6/rst_n``).
+- The phase mark leaves ``u_phase.mark_pipe_q`` for one register per partition, ``u_phase.mark_q[0..7]`` (worst
+  +420.1 ps into them, +399.7 ps from them to ``u_part1/phase_mark``).
+
+Synthesis keeps the eight copies (``set_register_policy keep``), so each partition's reset and mark already
+leave a register of their own. The flat sessions list no endpoint under 30 ps on these nets. No duplication
+was needed, and none was made.
