@@ -1,4 +1,5 @@
-RELEASE_1_1_RTL = ec9c8f9
+# the reference of the RTL proof: release 1.2, whose RTL release 1.3 keeps
+RELEASE_1_2_RTL = ebe0446
 RTL_EQUIV = $(BUILD)/rtl_equiv
 RTL_EQUIV_REFERENCE = $(RTL_EQUIV)/reference
 RTL_EQUIV_MODEL = tb/macros/fakeram7_64x256.sv
@@ -49,7 +50,7 @@ rtl-equiv-reference:
 	rm -rf $(RTL_EQUIV_REFERENCE)
 	for file in $(sort $(PART_RTL) $(TOP_RTL) $(RTL_EQUIV_MODEL)); do \
 	  mkdir -p $(RTL_EQUIV_REFERENCE)/$$(dirname $$file) && \
-	  git show $(RELEASE_1_1_RTL):$$file > $(RTL_EQUIV_REFERENCE)/$$file || exit 1; \
+	  git show $(RELEASE_1_2_RTL):$$file > $(RTL_EQUIV_REFERENCE)/$$file || exit 1; \
 	done
 
 # partition, all of its RTL
