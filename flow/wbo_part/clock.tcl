@@ -33,10 +33,12 @@ detailed_placement
 puts "clock gates: $moved moved to the centroid of their registers"
 
 # clock tree
-# the gated branches of clk_trk and clk_slc are balanced against the free clk_link registers, which exchange data with both
+# the gated branches of clk_trk and clk_slc are balanced against the free clk_link registers, which exchange data with both.
+# The tree is built for balance alone: at 800 ps the timing-driven tree took 309 buffers where 249 had served at
+# 941 ps, 0.08 mW of workload power, for paths that have over 250 ps of slack.
 source tools/pnr_tree.tcl
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L {*}$pnr_tree_options
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L {*}$pnr_tree_options {*}$pnr_tree_balance_only
 
 # forwarded clock
 # the tree leaves clk_slc_out's port buffer on the gate's output, some 80 ps ahead of the registers that take the
