@@ -65,7 +65,8 @@ top = "wbo_part_tb"
 files = ["tb/wbo_part_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
-# the estimate of the power breakdown before release 1.2, below the 4.5 mW target
+# the estimate at 800 ps, below the 4.5 mW target: release 1.2's 3.44 mW at 941 ps scaled by 941/800 (4.05 mW);
+# the timing session's fixes change no cell of the partition
 [[goal]]
 figure = "power_mw"
-max = 3.61
+max = 4.05

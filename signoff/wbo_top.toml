@@ -90,7 +90,9 @@ from = ["u_status.data_q"]
 to = ["u_apb.prdata_q"]
 reason = "the read value is held in clk_link until the synchronized acknowledge lets pclk take it"
 
-# the estimate of the power breakdown before release 1.2, below the 86.7 mW target
+# the estimate at 800 ps, below the 86.7 mW target: of release 1.2's 64.14 mW at 941 ps, the limits' 24.0 mW for the
+# eight SRAMs stays and the other 40.14 mW scales by 941/800 (47.2 mW), 71.2 mW; the top's synthesis margin adds
+# 0.6% to its own logic's synthesized area, about 0.04 mW of its 7 mW, so 71.3 mW
 [[goal]]
 figure = "power_mw"
-max = 65.8
+max = 71.3
