@@ -389,3 +389,111 @@ Checked on the change once it was made:
      - The partition's hold buffers rose from 573 to 1,331, of them 975 on scan hops. Their power is small
        (hold buffers draw 0.04 mW in release 1.1), and chain order by gate was not tried in this release.
      - hold buffer report of the partition flow
+
+Release 1.3: the 1.25 GHz speed grade
+=====================================
+
+Release 1.3 is a new implementation of both levels with the RTL of release 1.2, built for clk_link at 800 ps
+(1.25 GHz) instead of 941 ps. Each row of the first table is a fault found in the plan of the change before it
+was made, fixed in the plan, the integration notes, the constraints or the checks. The second table lists what the timing session
+on release 1.2's layouts at the new clocks checked and found (run record "Speed grade: timing session on release
+1.2 at 1.25 GHz").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 27 16 13
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - G1
+     - The power goals of release 1.2 (3.61 and 65.8 mW) were estimates at 941 ps. Scaled to 800 ps, release
+       1.2's own figures exceed them by 12% at the partition and 8% at the top, with no fault in the design.
+     - serious
+     - The goals are replaced by estimates at 800 ps with their scaling written beside them: 3.44 mW x 941 /
+       800 = 4.05 mW for the partition, and 24 mW of SRAM allowance plus 40.14 mW x 941 / 800, with 0.04 mW
+       for the top's synthesis margin, 71.3 mW for the top. They are never above the targets of 4.5 and
+       86.7 mW.
+     - the whole sign-off's power check at both levels
+     - fixed in the plan
+   * - G2
+     - The locked bench's two-slice streaming run passes at 16.9 and 33.8 GB/s, 84.5% of the new peak, so a
+       partition that loses one line in six passes it.
+     - minor
+     - The target check (``make targets``, ``scripts/check_targets.py``) reads that run's printed rates from
+       the sign-off bench log and holds them to 19.9 and 39.8 GB/s at the limits' period. The bench stays
+       locked.
+     - the target check. ``tests/test_check_targets.py`` fails it on a log at 16.93 GB/s, on a log at
+       0.941 ns, on a failed run and on a log without the rate line
+     - fixed in the target check
+   * - G3
+     - The old period is written in the floorplan check, the flat check's failing case, six one-period
+       maximum delays, the simulation period, the phase bench and the views' readback.
+     - minor
+     - The period is written once per level and mode (``set link_period``), and every figure that follows
+       from it is derived there. The floorplan check expects the limits' period, and
+       ``tests/test_periods.py`` holds the design descriptions to it.
+     - CI (unit tests, floorplan check), ``make flat-bad`` (cut below the measured slack), the phase runs
+       at 0.8 ns
+     - fixed in the constraints, the flow and the checks
+   * - G4
+     - With 25 entries the host round trip that still gives full slice rate falls from 70.6 ns to 60.0 ns.
+       The bench counts host latency in cycles, so it cannot show this, and the plan still quoted 96 ns.
+     - minor
+     - The plan and the integration notes give the round trip at each speed grade. ``ENTRIES`` stays 25,
+       because 32 entries would break the die-area goals.
+     - documents only, no run
+     - fixed in the plan and the integration notes
+   * - G5
+     - The plan rescaled a power window that does not exist.
+     - minor
+     - The plan states that the power check averages over the whole workload run, the link reset and the
+       APB reads included. Neither sign-off configuration sets a window.
+     - the whole sign-off's power check
+     - fixed in the plan
+
+Checked on release 1.2's layouts at the new clocks before the change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 35 16
+
+   * - id
+     - case
+     - severity
+     - finding
+     - covered by
+   * - G6
+     - A boundary register between 40 and 47 ps from its interface's mean passes the port-register window at
+       941 ps and fails it at 800 ps (5% of the period, 40 ps).
+     - checked
+     - Every port interface's registers lie within 6 ps of their mean at both corners, the worst 5.7 ps
+       (the top's CXL inputs at the slow corner), so none lies between 40 and 47 ps.
+     - speed-grade timing session (``make speed-grade``)
+   * - G7
+     - The top's clk_link shortfall may lie on the scan ports in the functional mode, which carried a 470 ps
+       budget, the CXL output figure, that the requirements do not set.
+     - checked
+     - They are one of the top's two classes under 30 ps (-21.7 ps flat), wire and buffers without logic. The
+       budget is now set from the tester, which changes ``scan_in`` and strobes ``scan_out`` only in shift,
+       so in the functional mode the ports keep a one-cycle check with 0 ps outside each way and their hold
+       check, in the top's and the flat functional constraints. A first trial that made them static (a 5 ns
+       bound with no hold check) failed the sign-off's crossing check and left three shift-mode hold misses
+       unrepaired, since the flow repairs hold on the functional constraints.
+     - speed-grade timing session, sign-off timing of the top and flat
+   * - G8
+     - The link reset and ``phase_mark`` fan out to all eight partitions on single-cycle clk_link paths.
+     - checked
+     - Each already leaves one register per partition (``u_reset.part_q[0..7]``, ``u_phase.mark_q[0..7]``)
+       with over 390 ps of slack at 800 ps, so no register was duplicated.
+     - speed-grade timing session (top alone, slow corner)
+   * - G9
+     - The 32-bit status counters in ``u_status`` are built as ripples by synthesis and miss 800 ps by 20 ps on
+       release 1.2's layout (-19.9 ps), the top's other class under 30 ps.
+     - checked
+     - The top is synthesized with 40 ps of extra clk_link setup margin, for synthesis only, so that the
+       counters' carry network is built wide. The RTL is unchanged from release 1.2.
+     - speed-grade timing session, sign-off timing of the top

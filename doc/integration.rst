@@ -91,12 +91,37 @@ Clocks
 =============== ========== ====================== ========== =========================================
 clock           pin        functional period      shift      setup and hold uncertainty (functional)
 =============== ========== ====================== ========== =========================================
-``clk_link``    south, M5  941 ps                 10 ns      28.3 ps and 10 ps
-``clk_slcN``    north, M3  3,764 ps, output       10 ns      113 ps and 10 ps
+``clk_link``    south, M5  800 ps                 10 ns      24 ps and 10 ps
+``clk_slcN``    north, M3  3,200 ps, output       10 ns      96 ps and 10 ps
 ``pclk``        south      10 ns                  10 ns      300 ps and 10 ps
 =============== ========== ====================== ========== =========================================
 
 In shift every clock has 300 ps of setup uncertainty and 10 ps for hold.
+
+Speed grades
+------------
+
+The sign-off grade of release 1.3 is 1.25 GHz, with clk_link at 800 ps. Releases 1.0 to 1.2 were signed off
+at 1.0625 GHz (941 ps), and the layout of release 1.3 serves a part at that speed as well. The port budgets in
+this document are outside the block and keep their values at both speeds.
+
+With ``ENTRIES`` = 25 a slice keeps one line per clk_slc cycle only while the host pulls each line soon enough
+after its request. The host round trip that still gives full slice rate is 25 clk_slc cycles less the block's
+own 25 clk_link cycles.
+
+=========== ============================= ============================
+speed grade 25 clk_slc less 25 clk_link   host round trip at full rate
+=========== ============================= ============================
+1.25 GHz    25 x 3.2 - 25 x 0.8 ns        60.0 ns
+1.0625 GHz  25 x 3.764 - 25 x 0.941 ns    70.6 ns
+=========== ============================= ============================
+
+A host that pulls 65 ns after the request limits the 1.25 GHz part to about 18.8 GB/s per slice.
+
+The hand-off views are timed at 800 ps. Each level's Liberty views are written from its functional constraints
+at that period, one corner per session, the resolved SDCs carry the same period, and the readback times the
+views against clk_link at 800 ps. A chip that runs the block at 1.0625 GHz creates clk_link at 941 ps in its
+own constraints.
 
 clk_link
 --------
@@ -116,11 +141,11 @@ clk_slcN
 Each partition divides clk_link in its own clock gate and drives the result out as ``clk_slcN``, taken from
 the nearest leaf of its clk_slc tree through a port buffer. The clock rises once in every four clk_link
 cycles, at the clk_link edges that begin cycles with phase 0, and is high only for the high half of that
-clk_link cycle, about 470 ps. Only its rising edge may be used.
+clk_link cycle, about 400 ps. Only its rising edge may be used.
 
 Slice N must launch ``slcN_valid``, ``slcN_hdr`` and ``slcN_line`` and capture ``slcN_ready`` on the
 rising edge of ``clk_slcN`` as received from the block. The slice port's budgets count from that edge at the
-block's pin, 1.5 ns each way of the 3,764 ps period. The slice's own clock tree from the pin is part of its
+block's pin, 1.5 ns each way of the 3,200 ps period. The slice's own clock tree from the pin is part of its
 share. The minimum delays are 0, so the slice must hold its outputs past the ``clk_slcN`` edge at the pin,
 and its own registers must meet hold for a ``slcN_ready`` that can change from that edge on.
 
@@ -170,7 +195,7 @@ so that no flag write behind the failed write reaches the host. ``ERROR[31:24]``
 held and ``ERROR`` bit 3 that any is. The held partition's slice stops once its table is full, while the
 other seven go on. The chip's error handling must read ``ERROR``, deal with the failed write and then assert
 ``link_rst_n``, which clears the hold and both fields. Both are needed after power-up and after a scan shift. After a shift, edge 1 is the
-first clk_link edge after ``scan_en`` falls, and clk_link must be back at 941 ps.
+first clk_link edge after ``scan_en`` falls, and clk_link must be back at its functional period (800 ps).
 
 Power-up
 --------
@@ -231,14 +256,14 @@ Functional mode:
 ============================================== ================== ====== ====== ==================
 ports                                          clock, reference   in     out    left inside
 ============================================== ================== ====== ====== ==================
-``h2d_*`` inputs, ``d2h_*_crd``                clk_link, mean     425           488
-``d2h_*`` outputs, ``h2d_*_crd``               clk_link, mean            470    443
-``slcN_valid``, ``slcN_hdr``, ``slcN_line``    clk_slcN, pin      1,500         2,151
-``slcN_ready``                                 clk_slcN, pin             1,500  2,151
+``h2d_*`` inputs, ``d2h_*_crd``                clk_link, mean     425           351
+``d2h_*`` outputs, ``h2d_*_crd``               clk_link, mean            470    306
+``slcN_valid``, ``slcN_hdr``, ``slcN_line``    clk_slcN, pin      1,500         1,604
+``slcN_ready``                                 clk_slcN, pin             1,500  1,604
 ``apb_*`` inputs, ``presetn``, ``scan_in[35]`` pclk, mean         5,000         4,700
 ``apb_*`` outputs, ``scan_out[35]``            pclk, mean                5,000  4,700
-``scan_in[34:0]``, ``scan_out[34:0]``          clk_link, mean     470    470    idle in this mode
-``link_rst_n``                                 none               941           bound to the first
+``scan_in[34:0]``, ``scan_out[34:0]``          clk_link, mean     0      0      776
+``link_rst_n``                                 none               800           bound to the first
                                                                                 synchronizer stage
 ``scan_en``                                    static                           held at 0
 ============================================== ================== ====== ====== ==================
@@ -256,7 +281,7 @@ slice ports                                     clk_slcN, mean    5,000  5,000
 
 The chip's constraints must match the block's as follows.
 
-* Create clk_link at 941 ps (10 ns in shift) and pclk at 10 ns at the block's pins, and ``clk_slcN`` as a
+* Create clk_link at 800 ps (10 ns in shift) and pclk at 10 ns at the block's pins, and ``clk_slcN`` as a
   generated clock on each ``clk_slcN`` output, ``-edges {1 2 9}`` of clk_link in functional mode and
   ``-divide_by 1`` in shift, as the block's constraints do.
 * Keep each outside path within its budget, counted as in the table, and meet hold outside the block with
@@ -272,7 +297,7 @@ Exceptions
 ----------
 
 The block's constraints carry these exceptions, each with its reason in the constraint file. The top's whole
-sign-off run recorded in ``runs/signoff.csv`` counts 18 exceptions over 9,312 endpoints.
+sign-off run of release 1.2 recorded in ``runs/signoff.csv`` counts 18 exceptions over 9,312 endpoints.
 
 ==================================================== ================ ====================================
 exception                                            modes            reason
@@ -284,9 +309,9 @@ exception                                            modes            reason
 between each ``clk_slcN`` and clk_link, both ways                     its slice registers on clk_link, but
                                                                       they launch and capture only at
                                                                       clk_slc edges, every fourth edge
-``set_max_delay 941 -ignore_clock_latency`` and      both             ``link_rst_n`` is asynchronous and
+``set_max_delay 800 -ignore_clock_latency`` and      both             ``link_rst_n`` is asynchronous and
 ``set_false_path -hold`` from ``link_rst_n``                          enters a two-stage synchronizer
-``set_max_delay 941 -ignore_clock_latency`` and      both             pclk and clk_link are asynchronous,
+``set_max_delay 800 -ignore_clock_latency`` and      both             pclk and clk_link are asynchronous,
 ``set_false_path -hold`` between clk_link and pclk,                   and every crossing passes a
 both ways                                                             synchronizer or a handshake
 ==================================================== ================ ====================================
@@ -376,8 +401,9 @@ each chain's count of inversions.
 
 To shift, set ``scan_en`` high and run clk_link and pclk at 10 ns. The outputs toggle during shift, so the
 link layer and the slices must ignore the block. ``link_rst_n`` and ``presetn`` may stay low through the
-shift. To return to functional mode, lower ``scan_en``, bring clk_link to 941 ps, and keep ``link_rst_n`` low
-for at least 32 clk_link cycles and ``presetn`` for at least 2 pclk cycles after ``scan_en`` falls.
+shift. To return to functional mode, lower ``scan_en``, bring clk_link to its functional period (800 ps), and
+keep ``link_rst_n`` low for at least 32 clk_link cycles and ``presetn`` for at least 2 pclk cycles after
+``scan_en`` falls.
 
 Hand-off views
 ==============

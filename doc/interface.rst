@@ -40,7 +40,7 @@ Top ports
      - 1
      - in
      -
-     - link clock, 941 ps (10 ns in shift)
+     - link clock, 800 ps (941 ps in releases before 1.3, 10 ns in shift)
    * - ``link_rst_n``
      - 1
      - in
@@ -550,7 +550,7 @@ A line is taken at every ``clk_slcN`` rising edge that samples ``slcN_valid`` an
 ``slcN_ready`` is a clk_slc register. It is high when the partition has a free ingress line and fewer than
 ``ENTRIES`` lines in total (valid entries plus ingress lines not yet allocated), counting the line taken at
 the edge that loads it. It can fall without a transfer. With the table not full and ``d2h_data`` not
-backed up, the port takes one line per clk_slc cycle (17 GB/s).
+backed up, the port takes one line per clk_slc cycle (20 GB/s at 1.25 GHz).
 
 Requests
 --------
@@ -1029,7 +1029,7 @@ toggle during shift, so the link layer and the slices must ignore the unit. To r
 
 1. Hold ``link_rst_n`` and ``presetn`` low. They can stay low through the shift, because the scan path
    bypasses the synchronous reset.
-2. Lower ``scan_en`` and bring clk_link to 941 ps.
+2. Lower ``scan_en`` and bring clk_link to its functional period (800 ps).
 3. Keep ``link_rst_n`` low for at least 32 clk_link cycles and ``presetn`` low for at least 2 pclk cycles
    after ``scan_en`` falls.
 4. Release both. Every port is then usable as after a link reset and an APB reset.

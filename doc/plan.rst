@@ -10,11 +10,12 @@ answers the host's responses and snoops for them. The top arbitrates the eight p
 channels, fans host responses and snoops out to them, keeps the channel credits and holds the APB
 registers. Each partition's lines wait in a 64x256 SRAM placed at the top below the partition.
 
-The unit is built in ASAP7 for clk_link at 1.0625 GHz at the slow corner (SS, 0.63 V, 100 C). The targets
-are those of the Jacana-WBO requirements. This document is the specification of the unit's structure,
-clocking, floorplan, power and budgets. What is seen at the ports and registers, with every cycle rule
-and every conflict outcome, is specified in the Jacana-WBO interface. Where a figure below does not come
-from a run it is marked as an estimate.
+The unit is built in ASAP7 for clk_link at 1.25 GHz at the slow corner (SS, 0.63 V, 100 C). Releases 1.0
+to 1.2 ran clk_link at 1.0625 GHz, and the same layout serves a part at that speed. The targets are those
+of the Jacana-WBO requirements. This document is the specification of the unit's structure, clocking,
+floorplan, power and budgets. What is seen at the ports and registers, with every cycle rule and every
+conflict outcome, is specified in the Jacana-WBO interface. Where a figure below does not come from a run
+it is marked as an estimate.
 
 Levels and instances
 ====================
@@ -188,15 +189,15 @@ Clocks
      - drives
    * - clk_link
      - top input ``clk_link`` from the chip PLL
-     - 941 ps
+     - 800 ps
      - top logic, SRAMs, every partition boundary register, line writer
    * - clk_trk
      - clk_link gated to one pulse in two, in each partition
-     - 1,882 ps
+     - 1,600 ps
      - table, ordering tracker, response handler, snoop match
    * - clk_slc
      - clk_link gated to one pulse in four, in each partition
-     - 3,764 ps
+     - 3,200 ps
      - slice port and ingress buffer, forwarded to the slice as ``clk_slc_out``
    * - pclk
      - top input ``pclk``, asynchronous to the others
@@ -352,7 +353,7 @@ Modes and test
      - clocks
      - case analysis
    * - func
-     - clk_link 941 ps, clk_trk 1,882 ps, clk_slc 3,764 ps, pclk 10 ns
+     - clk_link 800 ps, clk_trk 1,600 ps, clk_slc 3,200 ps, pclk 10 ns
      - ``scan_en`` = 0
    * - shift
      - clk_link and pclk at 10 ns
@@ -372,6 +373,16 @@ captures on it, so the partition's slice port counts from ``clk_slc_out`` at its
 the specification's limits time the slice ports at the pin in both modes, 1.5 ns each way. The top's shift
 constraints are tighter still: they give the outside 5 ns of the 10 ns shift period from the mean clock
 arrival, as for every other port, and the sign-off check finds that they hold the limit.
+
+In the functional mode the scan ports carry no data at the clk_link rate. The tester changes ``scan_in`` and
+strobes ``scan_out`` only while it shifts, in the shift mode at 100 MHz, and holds ``scan_in`` through the
+functional cycles of a capture. With ``scan_en`` low every scan flop takes its functional input. The top's and
+the flat functional constraints therefore give ``scan_in[34:0]`` and ``scan_out[34:0]`` a one-cycle check
+against clk_link with no time outside the block, 0 ps each way from the mean clock arrival. That bounds them
+and keeps the hold check that the shift mode needs on the same wires. Releases up to 1.2 gave them 470 ps
+outside, the CXL output figure, a budget that the requirements do not set for scan ports.
+``scan_in[35]`` and ``scan_out[35]``, the pclk chain, keep the APB budget. The partition's own constraints
+keep its scan ports among its south ports at 235 ps.
 
 Interfaces
 ==========
@@ -651,13 +662,17 @@ partition's drop adds to the top's drop at its pins. That is 10.5 mV per level a
      - sign-off power of the top, about 92 mA at 0.7 V
 
 Release 1.1's figures and the estimates come from the breakdown before release 1.2 (run record Power breakdown
-before release 1.2), which also gives the shares by module, register group and clock domain. The workload runs
-the link at 34 GB/s, so each partition moves a quarter of its slice's peak rate, and most table, UQID and queue
-registers load in fewer than 1% of their clock edges. The clock gates of the groups in the section Gated
-register groups take 1.8 mW from each partition, and the SRAM's clock gate takes 17.3 mW from the eight SRAMs,
-whose Liberty view charges every clock edge. The limits add 3.0 mW to each SRAM on top of its Liberty power,
-so the SRAMs count 30.8 mW of the 64.1 mW. At these currents the drop stays well under the 1.5% of each level
-(sign-off IR check), and the strap pitch is set by routing resources.
+before release 1.2), which also gives the shares by module, register group and clock domain. The workload ran
+the link at 34 GB/s, its full rate at 941 ps, so each partition moved a quarter of its slice's peak rate, and
+most table, UQID and queue registers load in fewer than 1% of their clock edges. The clock gates of the groups
+in the section Gated register groups take 1.8 mW from each partition, and the SRAM's clock gate takes 17.3 mW
+from the eight SRAMs, whose Liberty view charges every clock edge. The limits add 3.0 mW to each SRAM on top
+of its Liberty power, so the SRAMs count 30.8 mW of the 64.1 mW. At these currents the drop stays well under
+the 1.5% of each level (sign-off IR check), and the strap pitch is set by routing resources.
+
+The sign-off power check averages over the whole workload run of the bench (``test=workload``), including the
+link reset and the APB reads, which are timed by pclk. Neither sign-off configuration sets a window within the
+run. The goals at 800 ps are derived in the section Release 1.3: the 1.25 GHz speed grade.
 
 Budgets
 =======
@@ -665,8 +680,8 @@ Budgets
 Throughput and capacity
 -----------------------
 
-A slice port takes one 64-byte line per clk_slc cycle, 17.0 GB/s, and ``d2h_data`` carries one 32-byte
-beat per clk_link cycle, 34.0 GB/s. At 17 GB/s in and out a partition's SRAM uses all four clk_link
+A slice port takes one 64-byte line per clk_slc cycle, 20.0 GB/s, and ``d2h_data`` carries one 32-byte
+beat per clk_link cycle, 40.0 GB/s. At 20 GB/s in and out a partition's SRAM uses all four clk_link
 cycles of every clk_slc cycle, two for writes and two for reads. The top therefore grants a partition at
 most one line slot in any four clk_link cycles, which keeps two of every four cycles for the line writer.
 Because a line takes two beats, no grant follows a grant in the next cycle.
@@ -676,10 +691,23 @@ and its buffer line is free at most six clk_link cycles after that edge, with an
 can give. In the ingress cycle model three lines keep one line per clk_slc cycle for host latencies up to
 about 110 clk_link cycles, and two lines give 2/3 of that rate.
 
-``ENTRIES`` bounds the round trip that a partition can sustain at full rate. At one line per 3.76 ns, 32
-entries cover 120 ns from acceptance to retirement, and 24 entries cover 90 ns. The unit's own share of
-that is about 25 clk_link cycles (24 ns), which leaves about 96 ns (66 ns at 24 entries) for the host
-from request to pull (estimate).
+``ENTRIES`` bounds the round trip that a partition can sustain at full rate. At one line per clk_slc cycle,
+the 25 entries cover 25 clk_slc cycles from acceptance to retirement. The unit's own share of that is about
+25 clk_link cycles, and the rest is left for the host from request to pull (estimate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - speed grade
+     - 25 clk_slc cycles less 25 clk_link cycles
+     - host round trip at full slice rate
+   * - 1.25 GHz
+     - 25 x 3.2 - 25 x 0.8 ns
+     - 60.0 ns
+   * - 1.0625 GHz (releases 1.0 to 1.2)
+     - 25 x 3.764 - 25 x 0.941 ns
+     - 70.6 ns
 
 Pull to first data beat
 -----------------------
@@ -769,10 +797,10 @@ settle by the next clk_trk edge.
      - ps
      - basis
    * - clk_trk period
-     - 1,882
+     - 1,600
      - requirement
    * - setup uncertainty, 3%
-     - -56
+     - -48
      - requirement
    * - clock to output and setup
      - -75
@@ -793,7 +821,7 @@ settle by the next clk_trk edge.
      - -150
      - estimate
    * - margin
-     - 1,091
+     - 817
      - estimate
 
 Ports
@@ -813,15 +841,15 @@ within 30 ps of their mean.
      - spent on
    * - CXL inputs, clk_link
      - 425 ps
-     - 488 ps
+     - 351 ps
      - pin to register about 60 ps (estimate)
    * - CXL outputs, clk_link
      - 470 ps
-     - 443 ps
+     - 306 ps
      - clock to output and pin wire about 90 ps (estimate)
    * - slice ports, clk_slc
      - 1.5 ns in and out
-     - 2,151 ps
+     - 1,604 ps
      - pin to register along the north edge, measured from ``clk_slc_out`` at its pin
    * - APB, pclk
      - 5 ns in and out
@@ -881,7 +909,8 @@ The SRAM view is typical only (0.7 V, 25 C), so every SRAM figure here is an est
    * - path
      - budget
    * - partition ``mem_*`` register to SRAM pins
-     - setup uses about 260 ps of 941 ps, including the early SRAM clock
+     - setup uses about 260 ps of the 800 ps period, including the early SRAM clock (estimate made at
+       941 ps)
    * - SRAM hold
      - about 30 ps fast-corner clock to output plus 5 to 10 ps of wire against 50 ps hold and 10 ps
        uncertainty. The SRAM clocks are placed 60 to 80 ps ahead of the partition registers that drive
@@ -889,7 +918,7 @@ The SRAM view is typical only (0.7 V, 25 C), so every SRAM figure here is an est
        inside the partition with the cells counted.
    * - SRAM read to ``d2h_data`` register
      - 218 ps plus about 250 ps of AND-OR chain over four columns plus setup and uncertainty, about
-       520 ps of 941 ps
+       520 ps of the 800 ps period (estimate made at 941 ps)
 
 Vt mix
 ======
@@ -909,3 +938,143 @@ for APB. The testbench prints ``FIGURE link_gbps`` (data bytes on ``d2h_data`` p
 steady window), ``FIGURE slice_gbps`` (the lowest slice port's accepted bytes per ns while its slice
 offers a line every cycle and the table has room) and ``FIGURE pull_to_data_cycles`` (the largest
 pull-to-first-beat latency of the uncontended latency run).
+
+Release 1.3: the 1.25 GHz speed grade
+=====================================
+
+The accelerator's faster part runs its link at 1.25 GHz. Release 1.3 is a new implementation of both levels
+with the RTL of release 1.2, built to close clk_link at 800 ps at the slow corner in the functional mode. The
+divided clocks keep their ratios, pclk and scan shift stay at 10 ns, and setup uncertainty stays 3% of each
+period, with 10 ps for hold. A layout that closes at 1.25 GHz also serves the 1.0625 GHz part, so the project
+carries one design. Releases 1.0 to 1.2 were signed off at 1.0625 GHz and stay buildable from their own
+commits. Their sign-off compares their limits with the specification's limits of today, which hold the 1.25 GHz
+periods, so their lock item fails when they are run again.
+
+What changes with the period
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - item
+     - 1.0625 GHz
+     - 1.25 GHz
+   * - clk_link period, setup uncertainty
+     - 941, 28.3 ps
+     - 800, 24.0 ps
+   * - clk_trk period, setup uncertainty
+     - 1,882, 56.5 ps
+     - 1,600, 48.0 ps
+   * - clk_slc and ``clk_slcN`` period, setup uncertainty
+     - 3,764, 113 ps
+     - 3,200, 96.0 ps
+   * - CXL inputs, left inside after 425 ps and uncertainty
+     - 488 ps
+     - 351 ps
+   * - CXL outputs, left inside after 470 ps and uncertainty
+     - 443 ps
+     - 306 ps
+   * - slice ports, left inside after 1.5 ns and uncertainty at clk_slc
+     - 2,151 ps
+     - 1,604 ps
+   * - slice port throughput, 64 bytes per clk_slc cycle
+     - 17.0 GB/s
+     - 20.0 GB/s
+   * - link throughput, 32 bytes per clk_link cycle
+     - 34.0 GB/s
+     - 40.0 GB/s
+   * - pull to first data beat
+     - 12 cycles
+     - 12 cycles
+   * - host round trip at full slice rate with 25 entries
+     - 70.6 ns
+     - 60.0 ns
+   * - one-period maximum delays on ``link_rst_n`` and the pclk crossings
+     - 941 ps
+     - 800 ps
+
+Port delays, skew (100 ps), insertion (595 and 715 ps), hold uncertainty, utilization, outline, layers, the Vt
+cap and IR drop keep their absolute values. The port-register window of the clocks check is 5% of the period,
+40 ps at 800 ps.
+
+The period is written once in each level's and mode's constraints (``set link_period 800``), and every figure
+that follows from it is derived there: the divided clocks, their setup uncertainty and the one-period maximum
+delays. The design descriptions, the simulation period (0.8 ns), the floorplan check, the flat check's failing
+case, the phase bench and the views' readback take the same period, and ``tests/test_periods.py`` holds the
+design descriptions and the constraints to the limits.
+
+Method
+------
+
+Before any change for release 1.3, the routed databases of release 1.2 were timed at the new clocks, each level
+alone and flat, in both modes and at both corners (run record "Speed grade: timing session on release 1.2 at
+1.25 GHz"). Every setup endpoint under 30 ps was grouped by class with its start and end units, logic depth,
+wire span, cells and Vt, and a fix was chosen for each class at its cause. Two classes lie under 30 ps, both at
+the top's clk_link, and no other endpoint of any session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 34 34
+
+   * - class
+     - worst slack, release 1.2 at 800 ps
+     - cause
+     - fix
+   * - scan ports in the functional mode
+     - -21.7 ps (flat)
+     - wire and buffers without logic from the south-center ``scan_in`` pins to the partitions' chains,
+       held to 470 ps, a budget that the project set itself
+     - the budget is set from what the tester does with the ports in this mode: 0 ps outside each way
+       (section Modes and test)
+   * - status counters in ``u_status``
+     - -19.9 ps (top)
+     - synthesis built each 32-bit increment as a ripple, so logic depth sets the delay
+     - the top is synthesized with 40 ps of extra clk_link setup margin, for synthesis only, and the RTL is
+       unchanged
+
+The same sessions measured, for each port interface, how far its registers' clock arrivals lie from their mean.
+Every interface lies within 6 ps of its mean (worst 5.7 ps), so no boundary register lies between 40 and 47 ps
+from its mean, where it would pass the window at 941 ps and fail it at 800 ps. The link reset and
+``phase_mark`` already leave one register per partition (``u_reset.part_q[0..7]`` and ``u_phase.mark_q[0..7]``)
+with over 390 ps of slack at 800 ps, so no register was duplicated.
+
+Power goals
+-----------
+
+Power rises with the clock. The goals of release 1.2 (3.61 mW for the partition and 65.8 mW for the top) were
+estimates at 941 ps, and release 1.2's own design exceeds them at 800 ps by 12% and 8%. They are replaced by
+release 1.2's sign-off figures scaled to 800 ps, with the power that the timing session's fixes add, and stay
+below the targets of 4.5 and 86.7 mW. The limits'
+allowance of 3 mW for each SRAM does not scale with the clock. Leakage is not scaled in this estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - level
+     - scaling of release 1.2's figure
+     - goal at 800 ps (estimate)
+   * - partition
+     - 3.44 mW x 941 / 800
+     - 4.05 mW
+   * - top
+     - 8 x 3 mW + (64.14 - 24) mW x 941 / 800, and 0.04 mW for the top's synthesis margin (0.6% of its own
+       logic's synthesized area)
+     - 71.3 mW
+
+Bench
+-----
+
+The bench of release 1.2 stays locked and runs at the simulation period of 0.8 ns. The throughput goals
+become 19.9 GB/s per slice and 39.8 GB/s at the link. The bench's two-slice streaming run keeps its own marks
+of 16.9 and 33.8 GB/s, so the target check (``scripts/check_targets.py``) reads that run's printed rates from
+the sign-off bench log and holds them to 19.9 and 39.8 GB/s at the limits' period.
+
+Host round trip
+---------------
+
+With 25 entries the host round trip that still gives full slice rate falls from 70.6 ns to 60.0 ns (section
+Budgets, Throughput and capacity). A host that pulls 65 ns after the request limits the faster part to about
+18.8 GB/s per slice. The bench counts host latency in clk_link cycles, so no bench run shows this. ``ENTRIES``
+stays 25, because 32 entries would break the die-area goals.

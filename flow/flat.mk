@@ -6,7 +6,7 @@ FLAT_TOP_FLAGS ?=
 PATH_GROUPS ?= doc/path_groups.rst
 PATH_GROUPS_FLAGS ?=
 
-.PHONY: flat flat-inputs flat-timing flat-bad speed-grade
+.PHONY: flat flat-inputs flat-timing flat-bad speed-grade flat-slower
 
 # each level's netlist and parasitics, sign-off's where it judged the current layout
 flat-inputs:
@@ -56,3 +56,14 @@ speed-grade: flat-inputs
 	  xargs -P $(THREADS) -I SESSION scripts/timing_session.sh SESSION $(FLAT) $(FLAT_VIEWS)
 	python3 scripts/speed_grade.py --runs $(FLAT) --inputs $(FLAT)/inputs.json \
 	  --window-ps $$(awk 'BEGIN { print 0.05 * $(LINK_PERIOD_PS) }') --json $(FLAT)/classes.json | tee $(FLAT)/speed_grade.txt
+
+# the slower part: the same layouts timed flat in the functional mode at the 1.0625 GHz period (941 ps), with the
+# setup uncertainty that the constraints derive from it, at both corners
+SLOWER_PERIOD_PS = 941
+flat-slower: flat-inputs
+	rm -rf $(FLAT)/slower && mkdir -p $(FLAT)/slower
+	sed 's/^set link_period [0-9.]*$$/set link_period $(SLOWER_PERIOD_PS)/' constraints/wbo_flat.func.sdc > $(FLAT)/slower/func.sdc
+	grep -q '^set link_period $(SLOWER_PERIOD_PS)$$' $(FLAT)/slower/func.sdc
+	printf '%s\n' func_slow func_fast | xargs -P $(THREADS) -I SESSION sh -c \
+	  'FLAT_SDC=$(FLAT)/slower/func.sdc FLAT_INPUTS=$(FLAT)/inputs.tcl scripts/timing_session.sh SESSION $(FLAT)/slower'
+	python3 scripts/flat_check.py --runs $(FLAT)/slower --sessions func_slow func_fast
