@@ -26,6 +26,15 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set rows [expr {int(round(sqrt($area / $utilization * $aspect) / $row_height))}]
 set sites [expr {int(round($area / $utilization / ($rows * $row_height) / $site_width))}]
+# release 1.2's core of 976 sites by 408 rows (52.704 by 110.16 um) stays while the netlist fills it at 62% within one point
+set kept_sites 976
+set kept_rows 408
+set kept_fill [expr {$area / ($kept_sites * $site_width * $kept_rows * $row_height)}]
+if {abs($kept_fill - $utilization) <= 0.01} {
+  set sites $kept_sites
+  set rows $kept_rows
+  puts "outline: release 1.2's core kept at [format %.2f [expr {100 * $kept_fill}]]% utilization"
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 puts "outline: cell area [format %.1f $area] um2, core [format %.2f $core_width] x [format %.2f $core_height] um"
