@@ -33,3 +33,9 @@ top-release-1.2,ebe0446,wbo_top,RTL to GDS from an empty build folder + whole si
 flat-release-1.2,ebe0446,both,flat timing,25,,,,,115.0,0,3.7,,,FLAT PASS; pair skew 41.3 ps; insertion 387.3 ps clk_link 394.8 ps divided
 ci-1.2,87faa7d,both,CI in a fresh clone with an empty home folder,25,,,,,,,,,,12 of 12 steps passed in 811 s (release-1.2.rst)
 ci-1.2b,94f499b,both,CI in a fresh clone with an empty home folder,25,,,,,,,,,,12 of 12 steps passed in 686 s with nothing else running
+speed-1.2-at-800,ebe0446,both,timing session at 800 ps on release 1.2's layouts,25,,,,,-21.7,-104.3,3.7,,,flat; partition alone +248.6 ps and top alone -19.9 ps; two classes under 30 ps at the top's clk_link (speed-grade.rst)
+top-r13-a,471d02d,wbo_top,global route,25,,,,,-101.5,-1367.2,,,,scan_out ports on 470 ps outside and the status counters; stopped at routing (speed-grade.rst)
+part-r13-a,f5e3d4e,wbo_part,whole sign-off,25,,3942.8,54.97x112.32,,272.5,0,4.9,0,0,FAIL: goals (4.109 mW against the old goal of 3.61) and record; timing-driven tree of 309 buffers
+top-r13-b,e3d3028,wbo_top,whole sign-off (stopped),25,,,,,,,,,,FAIL: crossings (32 scan_in crossings with static scan ports) and slack (shift hold -49.9 ps at scan_in[34]); stopped once the layout moved
+part-r13-b,ccc7f51,wbo_part,whole sign-off --record,25,,3941.7,54.97x112.32,,294.5,0,4.7,0,0,SIGNOFF PASS; 4.021 mW against the goal of 4.05; tree for balance alone (290 buffers); outline from area alone
+top-r13-c,f9001b1,wbo_top,whole sign-off (trial; stopped),25,,,,,,,,,,every check it reached passed (slack 36 of 36, crossings, clocks, power, gatesim); stopped when the partition went back to release 1.2's outline

@@ -192,3 +192,38 @@ the partition's view):
 Synthesis keeps the eight copies (``set_register_policy keep``), so each partition's reset and mark already
 leave a register of their own. The flat sessions list no endpoint under 30 ps on these nets. No duplication
 was needed, and none was made.
+
+Runs of the change
+------------------
+
+Each run below decided something; the rows of the table of runs carry their figures.
+
+1. Partition at 800 ps, first layout (``part-r13-a``). With the period alone changed, the partition's flow ends
+   at +272.3 ps on clk_link and its whole sign-off passes every check but two: goals, at 4.109 mW against the
+   goal of release 1.2 (3.61 mW, set at 941 ps), and record. The power breakdown (``scripts/power_breakdown.py``)
+   against release 1.2's: sequential 2.010 mW and combinational 0.821 mW are release 1.2's figures scaled by
+   941/800 within 1%, while the clock tree draws 1.279 mW against 1.201 mW scaled, because the tree builder,
+   driven by timing, made 309 buffers where it had made 249 at 941 ps. The partition's paths have over 250 ps
+   of slack, so its tree is now built for balance alone, as the top's is.
+2. Top at 800 ps with the scan ports of release 1.2 (``top-r13-a``). Before any repair of the two classes, the
+   top's flow reported -184.1 ps after placement, -108.9 ps after the tree and -101.5 ps at global routing, with
+   31 failing endpoints. The worst was ``scan_out[29]``: 320 ps from the partition's clock pin to its
+   ``scan_out[1]`` pin, 176 ps of top buffers and wire to the south-center pin, and 470 ps outside. The run was
+   stopped at routing, since the class rests on the budget, which was changed first.
+3. Top with static scan ports and the synthesis margin (``top-r13-b``). Made static (a 5 ns bound, no hold
+   check), the scan ports leave the flow's clk_link group: +57.6 ps after placement, +62.7 ps after the tree,
+   +34.5 ps at the final report. Its sign-off failed two checks: crossings, which reads an input without a
+   clock as asynchronous and finds 32 crossings from ``scan_in`` into the partitions' chains, and slack, with
+   three shift-mode hold misses from ``scan_in[34]`` (worst -49.9 ps at the slow corner), because the flow
+   repairs hold on the functional constraints and these now had no hold check there. The scan ports then got a
+   one-cycle check with 0 ps outside each way, which bounds them, keeps them synchronous and keeps their hold
+   check.
+4. Partition with the tree for balance alone (``part-r13-b``). 290 tree buffers, +295.0 ps in the flow's final
+   report, and 4.021 mW in the sign-off's power check; the whole sign-off with ``--record`` passed 27 checks.
+   Its outline had come from the synthesized area alone, one site column wider than release 1.2's, since the
+   netlist synthesized at 800 ps is 0.2% larger. The floorplan now keeps release 1.2's core while the netlist
+   fills it at 62% within one point (62.11%).
+5. Top with the one-cycle scan check (``top-r13-c``), on the partition of run 4. Flow: +28.7 ps setup and
+   +5.4 ps hold in the final report, 477 hold buffers. Its trial sign-off passed every check it reached
+   (slack 36 of 36, crossings, clocks, power, gatesim) and was stopped when the partition went back to release
+   1.2's outline.

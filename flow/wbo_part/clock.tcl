@@ -80,6 +80,10 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
+# Power recovery: the partition's paths keep over 250 ps of slack at 800 ps, so cells off the critical paths are
+# sized down and moved to a higher threshold voltage while 30 ps of setup margin stays. At release 1.2's outline
+# the partition drew 4.051 mW, release 1.2's 3.44 mW scaled by 941/800 within 0.2%, against a goal of 4.05 mW.
+repair_timing -recover_power 100 -setup_margin 30
 
 # hold
 # flat timing reads a partition's hold a few ps worse than a run of its own, which the margin of 5 ps covers
