@@ -2,18 +2,18 @@ name,figure,value
 wbo_part,bench_link_gbps,40
 wbo_part,bench_pull_to_data_cycles,12
 wbo_part,bench_slice_gbps,20
-wbo_part,cell_area_um2,3941.72
-wbo_part,core_area_um2,5817.77
-wbo_part,die_area_um2,6174.46
+wbo_part,cell_area_um2,3940.3
+wbo_part,core_area_um2,5805.87
+wbo_part,die_area_um2,6162.32
 wbo_part,excepted_endpoints,0
 wbo_part,exceptions,2
-wbo_part,hold_slack_ns,0.0047
+wbo_part,hold_slack_ns,0.004933
 wbo_part,period_ns,0.8
-wbo_part,power_mw,4.02089
-wbo_part,setup_slack_ns,0.294504
+wbo_part,power_mw,4.04252
+wbo_part,setup_slack_ns,0.160336
 wbo_part,synth_cells,23911
 wbo_part,timed_endpoints,21086
-wbo_part,wire_length_um,195268
+wbo_part,wire_length_um,193819
 wbo_top,bench_link_gbps,34.01
 wbo_top,bench_pull_to_data_cycles,12
 wbo_top,bench_slice_gbps,17
