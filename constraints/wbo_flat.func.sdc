@@ -84,18 +84,18 @@ set_output_delay {*}$outside -min 0 $link_outputs
 # In this mode scan_en is low and every scan flop takes its functional input. The tester changes scan_in and
 # strobes scan_out only while it shifts, in the shift mode at 100 MHz, and holds scan_in steady through the
 # functional cycles of a capture, so neither port carries data at the clk_link rate in this mode. They keep a
-# one-cycle check against clk_link with no time outside the block (0 ps each way): that bounds them, and keeps
-# the hold check that the shift mode needs on the same wires. Releases up to 1.2 gave them 470 ps outside, the
-# CXL output figure, a budget that the requirements do not set and that the tester does not use.
+# one-cycle check against clk_link with 100 ps outside each way, which the tester's steady levels meet by far: that
+# bounds them, and keeps the hold check that the shift mode needs on the same wires. Releases up to 1.2 gave them
+# 470 ps outside, the CXL output figure, a budget that the requirements do not set and that the tester does not use.
 set link_scan_in {}
 set link_scan_out {}
 for {set bit 0} {$bit < 35} {incr bit} {
     lappend link_scan_in [get_ports "scan_in\[$bit\]"]
     lappend link_scan_out [get_ports "scan_out\[$bit\]"]
 }
-set_input_delay {*}$outside -max 0 $link_scan_in
+set_input_delay {*}$outside -max 100 $link_scan_in
 set_input_delay {*}$outside -min 0 $link_scan_in
-set_output_delay {*}$outside -max 0 $link_scan_out
+set_output_delay {*}$outside -max 100 $link_scan_out
 set_output_delay {*}$outside -min 0 $link_scan_out
 
 # slice ports, against the forwarded clock at its pin

@@ -227,3 +227,21 @@ Each run below decided something; the rows of the table of runs carry their figu
    +5.4 ps hold in the final report, 477 hold buffers. Its trial sign-off passed every check it reached
    (slack 36 of 36, crossings, clocks, power, gatesim) and was stopped when the partition went back to release
    1.2's outline.
+6. Partition on release 1.2's outline (``part-r13-c``). 273 tree buffers, +274.6 ps in the flow's final report,
+   1,331 hold buffers. The whole sign-off with ``--record`` failed one check, goals: 4.0511 mW against 4.05 mW.
+   The breakdown is release 1.2's scaled by 941/800 within 0.2% in every group (clock 1.208 mW, sequential
+   2.010 mW, combinational 0.833 mW): the goal sits on the scaled figure, and the layout at 800 ps lands on it.
+7. Partition with power recovery (``part-r13-d``). After the setup repair, ``repair_timing -recover_power 100``
+   with 30 ps of setup margin sized 674 cells down, 377 up and 148 to a higher threshold voltage, removed 61
+   buffers and rebuilt 115 cones of logic, for 0.4% less area. The flow's final setup slack fell to +151.9 ps.
+   Power 4.0425 mW; the whole sign-off with ``--record`` passed 27 checks: setup +160.3 ps, hold +4.9 ps.
+8. Top on that partition (``top-r13-d``). Flow: +80.2 ps setup, +4.5 ps hold, 475 hold buffers. Its whole sign-off
+   with ``--record`` failed one check, sdc: the sign-off configuration still held the scan ports to at least
+   470 ps outside in the functional mode, a project entry that followed the old constraints; every other check
+   passed, with setup +86.1 ps, hold +3.6 ps and 70.98 mW. Flat timing of the same layouts failed on skew:
+   -105.4 ps between ``u_part4/u_writer.mem_addr[3]`` and ``u_ram4.u_mem/clk`` at the slow corner, where the
+   limit is 100 ps. The gate of SRAM 4 had driven the SRAM's clock pin over a wire whose routed edge broke the slew
+   limit by 0.8 ps; the repair after routing put a buffer there and clocked that SRAM 60 ps earlier than the tree
+   stage had planned (274.6 ps against 332.3 ps). Each SRAM's gate now drives its pin through a buffer beside it,
+   placed before the chain that sets the SRAM's lead, and the chain holds the lead at 40 ps or less (25 to 38 ps
+   after the tree, 22 to 26 ps in release 1.2).

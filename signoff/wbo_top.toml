@@ -42,12 +42,12 @@ modes = ["func"]
 input_ns = [0.0, 5.0]
 
 # In the functional mode the tester holds the scan ports and strobes them only in shift, so the constraints give
-# them no time outside the block (the plan, section Modes and test); the pclk chain's bit 35 keeps the APB budget
+# them 100 ps outside the block (the plan, section Modes and test); the pclk chain's bit 35 keeps the APB budget
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "*"

@@ -36,11 +36,11 @@ read_sdc constraints/wbo_top.func.sdc
 estimate_parasitics -placement
 
 # SRAM clocks
-# each SRAM's clock gate takes its partition's clock net and drives the SRAM's clock pin through a buffer beside the
-# pin, so that the routed edge meets the slew limit without a repair after routing, which once moved one SRAM's clock
-# 60 ps earlier and broke the 100 ps skew limit against its partition's registers. A chain of small buffers ahead of
-# the gate then holds the SRAM at most 40 ps ahead of the partition's registers here, near the 22 to 26 ps of the
-# layouts of release 1.2, whose partition writes met the SRAM's 50 ps hold with over 100 ps to spare
+# each SRAM's clock gate stands beside the SRAM's clock pin, so that its short output wire meets the slew limit
+# without a repair after routing, which once put a buffer there, clocked one SRAM 60 ps earlier and broke the
+# 100 ps skew limit against its partition's registers. The gate takes its partition's clock net, and a chain of
+# small buffers ahead of it holds the SRAM at most 40 ps ahead of the partition's registers here, near the 22 to
+# 26 ps of the layouts of release 1.2, whose partition writes met the SRAM's 50 ps hold with over 100 ps to spare
 set insertion [view_insertion $::env(PART_SLOW_LIB) clk_link]
 dict for {index ram} $rams {
   set name [$ram getName]
@@ -51,8 +51,7 @@ dict for {index ram} $rams {
   set box [[$ram findITerm clk] getBBox]
   set side [expr {$index < 4 ? 2.0 : -2.0}]
   set location [list [expr {[ord::dbu_to_microns [$box xCenter]] + $side}] [ord::dbu_to_microns [$box yCenter]]]
-  set_dont_touch [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/clk] \
-    -location $location -buffer_name ram${index}_pin_clock -net_name ram${index}_pin_clock]
+  $gate setLocation [ord::microns_to_dbu [lindex $location 0]] [ord::microns_to_dbu [lindex $location 1]]
   for {set stage 0} {$stage < 16} {incr stage} {
     estimate_parasitics -placement
     set arrival [clock_arrival $name/clk slow clk_link]
