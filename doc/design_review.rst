@@ -479,7 +479,7 @@ Checked on release 1.2's layouts at the new clocks before the change:
      - checked
      - They are one of the top's two classes under 30 ps (-21.7 ps flat), wire and buffers without logic. The
        budget is now set from the tester, which changes ``scan_in`` and strobes ``scan_out`` only in shift,
-       so in the functional mode the ports keep a one-cycle check with 0 ps outside each way and their hold
+       so in the functional mode the ports keep a one-cycle check with 100 ps outside each way and their hold
        check, in the top's and the flat functional constraints. A first trial that made them static (a 5 ns
        bound with no hold check) failed the sign-off's crossing check and left three shift-mode hold misses
        unrepaired, since the flow repairs hold on the functional constraints.
@@ -497,3 +497,18 @@ Checked on release 1.2's layouts at the new clocks before the change:
      - The top is synthesized with 40 ps of extra clk_link setup margin, for synthesis only, so that the
        counters' carry network is built wide. The RTL is unchanged from release 1.2.
      - speed-grade timing session, sign-off timing of the top
+
+   * - G10
+     - Found while the change was made: the routed output of SRAM 4's clock gate broke the slew limit by
+       0.8 ps, the repair after routing buffered it, and the SRAM was clocked 60 ps earlier than the tree
+       stage had planned, 105.4 ps ahead of its partition's registers against the 100 ps skew limit.
+     - serious
+     - Each SRAM's clock gate stands beside the SRAM's clock pin, and the chain ahead of it holds the SRAM at
+       most 40 ps ahead of the partition's registers (the top's clock tree script).
+     - flat timing (``make flat``), skew of every pair of registers that exchange data
+   * - G11
+     - Found while the change was made: on release 1.2's outline the partition drew 4.051 mW against its goal
+       of 4.05 mW, its release 1.2 figure scaled to 800 ps.
+     - minor
+     - Power recovery after the setup repair sizes cells off the critical paths down (4.043 mW).
+     - the whole sign-off's power check of the partition

@@ -262,7 +262,7 @@ ports                                          clock, reference   in     out    
 ``slcN_ready``                                 clk_slcN, pin             1,500  1,604
 ``apb_*`` inputs, ``presetn``, ``scan_in[35]`` pclk, mean         5,000         4,700
 ``apb_*`` outputs, ``scan_out[35]``            pclk, mean                5,000  4,700
-``scan_in[34:0]``, ``scan_out[34:0]``          clk_link, mean     0      0      776
+``scan_in[34:0]``, ``scan_out[34:0]``          clk_link, mean     100    100    676
 ``link_rst_n``                                 none               800           bound to the first
                                                                                 synchronizer stage
 ``scan_en``                                    static                           held at 0

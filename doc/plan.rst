@@ -378,7 +378,8 @@ In the functional mode the scan ports carry no data at the clk_link rate. The te
 strobes ``scan_out`` only while it shifts, in the shift mode at 100 MHz, and holds ``scan_in`` through the
 functional cycles of a capture. With ``scan_en`` low every scan flop takes its functional input. The top's and
 the flat functional constraints therefore give ``scan_in[34:0]`` and ``scan_out[34:0]`` a one-cycle check
-against clk_link with no time outside the block, 0 ps each way from the mean clock arrival. That bounds them
+against clk_link with 100 ps outside the block each way from the mean clock arrival, which the tester's steady
+levels meet by far; the sign-off's port check asks for a budget above zero. That bounds them
 and keeps the hold check that the shift mode needs on the same wires. Releases up to 1.2 gave them 470 ps
 outside, the CXL output figure, a budget that the requirements do not set for scan ports.
 ``scan_in[35]`` and ``scan_out[35]``, the pclk chain, keep the APB budget. The partition's own constraints
@@ -1025,7 +1026,7 @@ the top's clk_link, and no other endpoint of any session.
      - -21.7 ps (flat)
      - wire and buffers without logic from the south-center ``scan_in`` pins to the partitions' chains,
        held to 470 ps, a budget that the project set itself
-     - the budget is set from what the tester does with the ports in this mode: 0 ps outside each way
+     - the budget is set from what the tester does with the ports in this mode: 100 ps outside each way
        (section Modes and test)
    * - status counters in ``u_status``
      - -19.9 ps (top)

@@ -17,20 +17,20 @@ wbo_part,wire_length_um,193819
 wbo_top,bench_link_gbps,40
 wbo_top,bench_pull_to_data_cycles,12
 wbo_top,bench_slice_gbps,20
-wbo_top,cell_area_um2,2264.58
+wbo_top,cell_area_um2,1576.52
 wbo_top,core_area_um2,87129.9
 wbo_top,die_area_um2,87404.3
 wbo_top,excepted_endpoints,9312
 wbo_top,exceptions,18
-wbo_top,hold_slack_ns,0.001872
+wbo_top,hold_slack_ns,0.005105
 wbo_top,max_delays_ns,0.8
 wbo_top,multicycles,7
 wbo_top,period_ns,0.8
-wbo_top,power_mw,72.6806
-wbo_top,setup_slack_ns,0.034164
+wbo_top,power_mw,71.0111
+wbo_top,setup_slack_ns,0.034899
 wbo_top,synth_cells,6539
 wbo_top,timed_endpoints,21052
-wbo_top,wire_length_um,445899
+wbo_top,wire_length_um,438935
 wbo_top_eco,bench_link_gbps,34.01
 wbo_top_eco,bench_pull_to_data_cycles,12
 wbo_top_eco,bench_slice_gbps,17

@@ -245,3 +245,16 @@ Each run below decided something; the rows of the table of runs carry their figu
    stage had planned (274.6 ps against 332.3 ps). Each SRAM's gate now drives its pin through a buffer beside it,
    placed before the chain that sets the SRAM's lead, and the chain holds the lead at 40 ps or less (25 to 38 ps
    after the tree, 22 to 26 ps in release 1.2).
+9. Top with a buffer at each SRAM's clock pin (``top-r13-e``). With the buffer ahead of the pin the SRAMs came
+   early, the lead chain put three buffers ahead of each gate (leads of 25 to 38 ps after the tree), and the
+   flow's clk_link slack after the tree fell from +84.8 to +70.6 ps. At global routing 40 endpoints missed (worst
+   -35.7 ps, on the request arbiter's address and the data arbiter's payload), and the repair rebuffered them
+   with 3,813 buffers, most of them 12x. Its whole sign-off with ``--record`` failed two checks: goals, at
+   72.68 mW against 71.3 mW, and sdc, whose port check asks for a budget above zero where the scan ports had
+   0 ps. Flat timing of the same layouts passed, with setup +34.2 ps at the top. The buffer at the pin was
+   taken out again: each gate now stands beside its SRAM's pin, so that its own output wire is short, and the
+   scan ports take 100 ps outside each way in the functional mode.
+10. Top with each gate beside its SRAM (``top-r13-f``). Leads of 32 to 35 ps after the tree with no chain buffer,
+    +47.8 ps after the tree, -29.0 ps at global routing (54 endpoints), which sizing alone repaired (+11.4 ps,
+    0.1% of area); +28.8 ps setup and +5.2 ps hold in the final report, 466 hold buffers, no repair after
+    routing.
