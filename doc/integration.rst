@@ -129,10 +129,11 @@ clk_link
 clk_link comes from the chip PLL to the pin at the center of the south edge. Inside, one balanced tree
 serves the top's registers and the eight partition clock pins at the middle of each partition's south edge,
 and the top's registers are balanced with the partition leaves. Each SRAM's clock runs through a clock gate
-enabled by its chip enable. The flat timing run on the layouts of release 1.2 (run record Release 1.2, and the
-Jacana-WBO clock path groups) measured a clk_link insertion of 387 ps and 395 ps for the divided clocks at the
-slow corner, against limits of 595 ps and 715 ps. Over every pair of registers that exchange data the largest
-skew was 41.3 ps within clk_link and 22.5 ps between clk_link and a divided clock, within the 100 ps limit. The chip's clock tree must treat the ``clk_link`` pin as a sink that
+enabled by its chip enable; the gate stands beside the SRAM's clock pin. The flat timing run on the layouts of
+release 1.3 (run record Release 1.3, and the Jacana-WBO clock path groups) measured a clk_link insertion of
+396 ps and 405 ps for the divided clocks at the slow corner, against limits of 595 ps and 715 ps. Over every
+pair of registers that exchange data the largest skew was 56.1 ps within clk_link and 55.0 ps between clk_link
+and a divided clock, within the 100 ps limit. The chip's clock tree must treat the ``clk_link`` pin as a sink that
 carries this insertion, so that the link layer's registers are clocked with the block's port registers.
 
 clk_slcN
@@ -356,12 +357,13 @@ top's from the M7 pins, so the drop of the chip's own grid down to the M7 pins i
 ========== ======= ========== ==================================================
 level      limit   measured   run
 ========== ======= ========== ==================================================
-partition  1.5%    0.219%     whole sign-off, ``part-record-1.2`` in the table of runs
-top        1.5%    0.334%     whole sign-off, ``top-record-1.2`` in the table of runs
+partition  1.5%    0.227%     whole sign-off, ``part-r13-d`` in the table of runs
+top        1.5%    0.392%     whole sign-off, ``top-r13-f`` in the table of runs
 ========== ======= ========== ==================================================
 
-The whole sign-off runs of release 1.2, recorded in ``runs/signoff.csv``, report 3.44 mW for each partition and
-64.14 mW for the top with its partitions and SRAMs, on the bench's workload at 941 ps, about 92 mA at 0.7 V.
+The whole sign-off runs of release 1.3, recorded in ``runs/signoff.csv``, report 4.043 mW for each partition and
+71.01 mW for the top with its partitions and SRAMs, on the bench's workload at 800 ps, about 101 mA at 0.7 V
+(release 1.2 at 941 ps: 3.44 and 64.14 mW).
 Each SRAM counts its typical Liberty view's power (0.85 mW on the workload, with its clock gated by its chip
 enable) plus the 3.0 mW that the limits add to each instance, so the SRAMs' part of the drop and the power
 are estimates.

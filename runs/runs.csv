@@ -40,5 +40,8 @@ top-r13-b,e3d3028,wbo_top,whole sign-off (stopped),25,,,,,,,,,,FAIL: crossings (
 part-r13-b,ccc7f51,wbo_part,whole sign-off --record,25,,3941.7,54.97x112.32,,294.5,0,4.7,0,0,SIGNOFF PASS; 4.021 mW against the goal of 4.05; tree for balance alone (290 buffers); outline from area alone
 top-r13-c,f9001b1,wbo_top,whole sign-off (trial; stopped),25,,,,,,,,,,every check it reached passed (slack 36 of 36, crossings, clocks, power, gatesim); stopped when the partition went back to release 1.2's outline
 part-r13-c,abfd501,wbo_part,whole sign-off --record,25,,3954.7,54.86x112.32,,282.9,0,3.2,0,0,FAIL: goals (4.0511 mW against 4.05); release 1.2's outline kept; 273 tree buffers
-part-r13-d,b65b51f,wbo_part,whole sign-off --record,25,,3940.3,54.86x112.32,,160.3,0,4.9,0,0,SIGNOFF PASS; 4.0425 mW; power recovery after the setup repair
+part-r13-d,b65b51f,wbo_part,whole sign-off --record,25,26748,3940.3,54.86x112.32,,160.3,0,4.9,0,0,SIGNOFF PASS; 4.0425 mW; power recovery after the setup repair
 top-r13-d,e73d59a,wbo_top,whole sign-off --record,25,,1578.8,508.19x171.99,,86.1,0,3.6,0,0,FAIL: sdc (scan ports held to 470 ps in the configuration); 70.98 mW; flat skew 105.4 ps at SRAM 4
+top-r13-e,e07fc8e,wbo_top,whole sign-off --record,25,,2264.6,508.19x171.99,,34.2,0,1.9,0,0,FAIL: goals (72.68 mW against 71.3; 3813 buffers from the route stage's repair) and sdc (scan ports at 0 ps); flat PASS
+top-r13-f,c2499ce,wbo_top,whole sign-off --record,25,13414,1576.5,508.19x171.99,,34.9,0,5.1,0,0,SIGNOFF PASS; 71.01 mW against the goal of 71.3; 466 hold buffers
+flat-r13,c2499ce,both,flat timing,25,,,,,34.9,0,4.9,,,FLAT PASS; pair skew 56.1 ps; insertion 395.8 ps clk_link 405.0 ps divided

@@ -258,3 +258,88 @@ Each run below decided something; the rows of the table of runs carry their figu
     +47.8 ps after the tree, -29.0 ps at global routing (54 endpoints), which sizing alone repaired (+11.4 ps,
     0.1% of area); +28.8 ps setup and +5.2 ps hold in the final report, 466 hold buffers, no repair after
     routing.
+
+Before and after
+----------------
+
+Release 1.2 at 941 ps is its release run; "1.2 at 800 ps" is the timing session above on the same layouts (power
+and the flow's figures are not measured there: the power column gives the goals' scaling). Release 1.3 is the
+whole sign-off of both levels with ``--record`` at commit c2499ce and the flat timing of the same layouts in the
+working build, whose layouts the release run rebuilt with the same hashes (run record Release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - 1.2 at 941 ps
+     - 1.2 at 800 ps
+     - 1.3 at 800 ps
+   * - setup, partition (slow)
+     - +385.3 ps
+     - +248.6 ps
+     - +160.3 ps
+   * - setup, top (slow)
+     - +116.8 ps
+     - -19.9 ps
+     - +34.9 ps
+   * - setup, flat clk_link (slow)
+     - +115.0 ps
+     - -21.7 ps
+     - +34.9 ps
+   * - setup, flat clk_link to clk_trk (slow)
+     - +240.9 ps
+     - +108.4 ps
+     - +150.8 ps
+   * - setup, flat, fast corner
+     - over +100 ps
+     - +100.0 ps
+     - +222.1 ps
+   * - hold: partition, top, flat
+     - +3.7, +4.3, +3.7 ps
+     - the same
+     - +4.9, +5.1, +4.9 ps
+   * - hold buffers: partition, top
+     - 1,331, 565
+     - the same
+     - 1,343, 466
+   * - SLVT share: partition, top
+     - 1.00%, 9.29%
+     - the same
+     - 0.01%, 12.71%
+   * - synthesized cells: partition, top
+     - 23,828, 6,444
+     - the same
+     - 23,911, 6,539
+   * - placed cells: partition, top
+     - 26,591, 13,697
+     - the same
+     - 26,748, 13,414
+   * - routed cell area: partition, top
+     - 3,950.4, 1,613.9 um²
+     - the same
+     - 3,940.3, 1,576.5 um²
+   * - outline: partition, top
+     - 54.864 x 112.320, 508.194 x 171.990 um
+     - the same
+     - the same
+   * - partition utilization at the floorplan
+     - 61.98%
+     - the same
+     - 62.11%
+   * - pair skew, worst
+     - 41.3 ps
+     - not measured
+     - 56.1 ps (clk_link, slow corner)
+   * - insertion, slow corner: clk_link, divided clocks
+     - 387.3, 394.8 ps
+     - the same
+     - 395.8, 405.0 ps
+   * - port registers from their mean
+     - within 47 ps (sign-off)
+     - within 6 ps (session)
+     - 8.4 ps partition, 5.5 ps top (sign-off, window 40 ps)
+   * - workload power: partition, top
+     - 3.44, 64.14 mW
+     - 4.05, 71.2 mW by scaling
+     - 4.043, 71.01 mW
