@@ -45,3 +45,4 @@ top-r13-d,e73d59a,wbo_top,whole sign-off --record,25,,1578.8,508.19x171.99,,86.1
 top-r13-e,e07fc8e,wbo_top,whole sign-off --record,25,,2264.6,508.19x171.99,,34.2,0,1.9,0,0,FAIL: goals (72.68 mW against 71.3; 3813 buffers from the route stage's repair) and sdc (scan ports at 0 ps); flat PASS
 top-r13-f,c2499ce,wbo_top,whole sign-off --record,25,13414,1576.5,508.19x171.99,,34.9,0,5.1,0,0,SIGNOFF PASS; 71.01 mW against the goal of 71.3; 466 hold buffers
 flat-r13,c2499ce,both,flat timing,25,,,,,34.9,0,4.9,,,FLAT PASS; pair skew 56.1 ps; insertion 395.8 ps clk_link 405.0 ps divided
+flat-r13-941,6f0fc89,both,flat timing at 941 ps (make flat-slower),25,,,,,171.7,0,4.9,,,FLAT PASS at both corners; the 1.25 GHz layouts serve the 1.0625 GHz part
