@@ -384,7 +384,7 @@ bits      clock     chains  content
 35        pclk      1       every pclk scan flop of the top
 ========= ========= ======= ================================================================
 
-The chain lengths below are traced from the routed netlists of release 1.2 by the scan shift simulation
+The chain lengths below are traced from the routed netlists of release 1.3 by the scan shift simulation
 (``make scan``, chain files ``build/sim/scan/part.chains`` and ``top.chains``), which passed through all 36
 chains. The longest chain, 1,266 flops, takes 12.7 us to load at 100 MHz.
 

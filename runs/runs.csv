@@ -46,3 +46,7 @@ top-r13-e,e07fc8e,wbo_top,whole sign-off --record,25,,2264.6,508.19x171.99,,34.2
 top-r13-f,c2499ce,wbo_top,whole sign-off --record,25,13414,1576.5,508.19x171.99,,34.9,0,5.1,0,0,SIGNOFF PASS; 71.01 mW against the goal of 71.3; 466 hold buffers
 flat-r13,c2499ce,both,flat timing,25,,,,,34.9,0,4.9,,,FLAT PASS; pair skew 56.1 ps; insertion 395.8 ps clk_link 405.0 ps divided
 flat-r13-941,6f0fc89,both,flat timing at 941 ps (make flat-slower),25,,,,,171.7,0,4.9,,,FLAT PASS at both corners; the 1.25 GHz layouts serve the 1.0625 GHz part
+part-release-1.3,b7cb28d,wbo_part,RTL to GDS from an empty build folder (at c2499ce) + whole sign-off --release,25,26748,3940.3,54.86x112.32,68.5,160.3,0,4.9,0,0,SIGNOFF PASS; 4.043 mW (release-1.3.rst)
+top-release-1.3,b7cb28d,wbo_top,RTL to GDS from an empty build folder (at c2499ce) + whole sign-off --release,25,13414,1576.5,508.19x171.99,,34.9,0,5.1,0,0,SIGNOFF PASS; 71.01 mW (release-1.3.rst)
+flat-release-1.3,b7cb28d,both,flat timing,25,,,,,34.9,0,4.9,,,FLAT PASS; pair skew 56.1 ps; insertion 395.8 ps clk_link 405.0 ps divided
+ci-1.3,6f0fc89,both,CI in a fresh clone with an empty home folder,25,,,,,,,,,,12 of 12 steps passed in 957 s beside the release run's top sign-off
