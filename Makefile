@@ -49,7 +49,7 @@ top-early: top-synth
 
 # every level from the RTL to GDS, then side by side the whole sign-off of each level with the flat timing and
 # the target check (and doc/path_groups.rst), and the simulations on the layouts (and doc/phase_report.rst) with
-# the proof of the RTL against release 1.1
+# the proof of the RTL against release 1.3
 .PHONY: signoff
 signoff:
 	scripts/run_steps.sh part-final part-views top-final \

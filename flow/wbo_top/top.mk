@@ -26,13 +26,9 @@ top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final/wbo_top.gds
 top-picture: $(TOP_BUILD)/final/wbo_top.png $(BUILD)/wbo_part/final/wbo_part.png
 
-# synthesis: partitions and SRAMs stay black boxes, declared from their port lists.
-# Synthesis builds the top's clk_link logic with 40 ps of setup margin beyond the constraints' uncertainty. Its own
-# estimate met 800 ps with 2 ps to spare on the 32-bit status counters, which it built as a ripple of 22 gates,
-# and the routed layout of release 1.2 missed them by 20 ps at that period (runs/speed-grade.rst).
-SYNTH_MARGIN_wbo_top = 40
+# synthesis: partitions and SRAMs stay black boxes, declared from their port lists
 $(TOP_BUILD)/synth.inputs: FORCE
-	@$(call top_inputs,$@,$(TOP_RTL) rtl/wbo_part.sv tb/macros/fakeram7_64x256.sv constraints/wbo_top.func.sdc $(SYNTH_FILES),$(TOP_RTL) $(SYNTH_VERSION) margin $(SYNTH_MARGIN_wbo_top))
+	@$(call top_inputs,$@,$(TOP_RTL) rtl/wbo_part.sv tb/macros/fakeram7_64x256.sv constraints/wbo_top.func.sdc $(SYNTH_FILES),$(TOP_RTL) $(SYNTH_VERSION))
 
 $(TOP_BUILD)/synth/synth.v: $(TOP_BUILD)/synth.inputs
 	mkdir -p $(TOP_BUILD)/synth
@@ -71,13 +67,15 @@ TOP_KIT = $(FLOW_HOME)/platforms/asap7
 $(TOP_BUILD)/final/wbo_top.gds: $(TOP_BUILD)/finish.odb flow/wbo_top/stream.py $(PART_GDS) $(PART_LEF)
 	python3 flow/wbo_top/stream.py --def $(TOP_BUILD)/final/wbo_top.def --out $@ \
 	  --lef $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(TOP_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	    $(TOP_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_KIT)/lef/fakeram7_64x256.lef $(PART_LEF) \
-	  --gds $(TOP_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_KIT)/gds/asap7sc7p5t_28_SL_220121a.gds $(PART_GDS) \
+	    $(TOP_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_KIT)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef \
+	    $(TOP_KIT)/lef/fakeram7_64x256.lef $(PART_LEF) \
+	  --gds $(TOP_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	    $(TOP_KIT)/gds/asap7sc7p5t_28_SRAM_220121a.gds $(PART_GDS) \
 	  --empty fakeram7_64x256 > $(TOP_BUILD)/final/stream.log 2>&1 || { tail -20 $(TOP_BUILD)/final/stream.log; false; }
 
 # pictures, also of the routed partition
 TOP_PICTURE_LEFS = $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(TOP_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(TOP_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  $(TOP_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_KIT)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef
 PART_DEF ?= $(BUILD)/wbo_part/final/wbo_part.def
 
 $(TOP_BUILD)/final/wbo_top.png: $(TOP_BUILD)/finish.odb flow/wbo_top/picture.tcl
