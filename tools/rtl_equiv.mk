@@ -1,5 +1,5 @@
-# the reference of the RTL proof: release 1.2, whose RTL release 1.3 keeps
-RELEASE_1_2_RTL = ebe0446
+# the reference of the RTL proof: release 1.3
+RELEASE_1_3_RTL = b7cb28d
 RTL_EQUIV = $(BUILD)/rtl_equiv
 RTL_EQUIV_REFERENCE = $(RTL_EQUIV)/reference
 RTL_EQUIV_MODEL = tb/macros/fakeram7_64x256.sv
@@ -50,7 +50,7 @@ rtl-equiv-reference:
 	rm -rf $(RTL_EQUIV_REFERENCE)
 	for file in $(sort $(PART_RTL) $(TOP_RTL) $(RTL_EQUIV_MODEL)); do \
 	  mkdir -p $(RTL_EQUIV_REFERENCE)/$$(dirname $$file) && \
-	  git show $(RELEASE_1_2_RTL):$$file > $(RTL_EQUIV_REFERENCE)/$$file || exit 1; \
+	  git show $(RELEASE_1_3_RTL):$$file > $(RTL_EQUIV_REFERENCE)/$$file || exit 1; \
 	done
 
 # partition, all of its RTL
@@ -70,10 +70,29 @@ rtl-equiv-top: rtl-equiv-reference
 	$(call rtl_equiv_gates,$(RTL_EQUIV)/wbo_top)
 	$(call rtl_equiv_enables,$(RTL_EQUIV)/wbo_top,0)
 
-# a wrong header gate enable in a copy of the partition's RTL has to end as not equivalent
+# a wrong header gate enable in a copy of the partition's RTL has to end as not equivalent, and counters whose upper
+# half misses the carry of the lower half in a copy of the top's with a difference in the paired proof. The free
+# comparison of the top found no answer in 15 minutes, so it is not run for the top.
 RTL_EQUIV_WRONG = $(RTL_EQUIV)/wrong_enable
+RTL_EQUIV_WRONG_COUNTER = $(RTL_EQUIV)/wrong_counter
 
-rtl-equiv-bad: rtl-equiv-reference
+rtl-equiv-bad: rtl-equiv-bad-part rtl-equiv-bad-top
+
+.PHONY: rtl-equiv-bad-part rtl-equiv-bad-top
+rtl-equiv-bad-top: rtl-equiv-reference
+	rm -rf $(RTL_EQUIV_WRONG_COUNTER)
+	mkdir -p $(RTL_EQUIV_WRONG_COUNTER)/rtl $(RTL_EQUIV)/boxes
+	cp $(TOP_RTL) $(RTL_EQUIV_WRONG_COUNTER)/rtl/
+	patch --batch --fuzz=0 -s -p1 -d $(RTL_EQUIV_WRONG_COUNTER) < tests/cases/counter_carry_wrong.patch
+	$(call rtl_equiv_box,$(RTL_EQUIV_REFERENCE)/rtl/wbo_part.sv,$(RTL_EQUIV)/boxes/reference.sv)
+	$(call rtl_equiv_box,rtl/wbo_part.sv,$(RTL_EQUIV)/boxes/rtl.sv)
+	$(call rtl_equiv_prepare,wbo_top,$(addprefix $(RTL_EQUIV_REFERENCE)/,$(TOP_RTL) $(RTL_EQUIV_MODEL)) $(RTL_EQUIV)/boxes/reference.sv,$(addprefix $(RTL_EQUIV_WRONG_COUNTER)/,$(TOP_RTL)) $(RTL_EQUIV_MODEL) $(RTL_EQUIV)/boxes/rtl.sv,$(RTL_EQUIV)/wbo_top_wrong_counter,clk_link pclk)
+	$(call rtl_equiv_gates,$(RTL_EQUIV)/wbo_top_wrong_counter)
+	cd $$(realpath $(RTL_EQUIV)/wbo_top_wrong_counter) && { eqcheck --config enables.yaml > enables.run.log 2>&1; \
+	  status=$$?; tail -2 enables.run.log; test $$status != 0; }
+	grep -qs 'Found difference' $(RTL_EQUIV)/wbo_top_wrong_counter/enables.run.log
+
+rtl-equiv-bad-part: rtl-equiv-reference
 	rm -rf $(RTL_EQUIV_WRONG)
 	mkdir -p $(RTL_EQUIV_WRONG)/rtl
 	cp $(PART_RTL) $(RTL_EQUIV_WRONG)/rtl/

@@ -33,12 +33,6 @@ set_design_rules -same_polarity
 
 # constraints of the functional mode
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
-# a setup margin on clk_link for synthesis alone, where the make file gives one: 3% of the period, as the
-# constraints give, plus the margin, so that carry networks are built wide enough for the wires of layout
-if {[info exists ::env(SYNTH_SETUP_MARGIN_PS)] && $::env(SYNTH_SETUP_MARGIN_PS) ne ""} {
-  set period [get_property [get_clocks clk_link] period]
-  set_clock_uncertainty -setup [expr {0.03 * $period + $::env(SYNTH_SETUP_MARGIN_PS)}] [get_clocks clk_link]
-}
 set_dont_touch [get_cells -hierarchical *u_icg]
 
 synthesize -stages $out/stages
