@@ -2,8 +2,9 @@
 EQUIV_FILES = tools/equiv.mk tools/equiv_job.py tools/drop_ports.py
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQUIV_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-EQUIV_LIBS = $(EQUIV_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
-  $(foreach vt,LVT SLVT,$(EQUIV_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+# the spare cells' flavour too, for the netlists that hold them
+EQUIV_LIBS = $(EQUIV_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(EQUIV_NLDM)/asap7sc7p5t_SEQ_SRAM_SS_nldm_220123.lib \
+  $(foreach vt,LVT SLVT SRAM,$(EQUIV_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     $(EQUIV_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
     $(EQUIV_NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
     $(EQUIV_NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)

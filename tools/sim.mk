@@ -138,7 +138,8 @@ xcheck:
 	@echo "xcheck pass"
 
 # scan shift through every chain of the routed netlists, from X, with lengths and inversions traced from them.
-# The kit ships cell models for RVT only, so run-time copies are renamed for the LVT and SLVT cells.
+# The kit ships cell models for RVT only, so run-time copies are renamed for the LVT and SLVT cells and the spare
+# cells' flavour.
 SCAN_DIR ?= $(SIM_DIR)/scan
 SCAN_LEVELS ?= part top
 SCAN_PART_NETLIST ?= $(BUILD)/wbo_part/final/wbo_part.v
@@ -146,7 +147,7 @@ SCAN_TOP_NETLIST ?= $(BUILD)/wbo_top/final/wbo_top.v
 SCAN_KIT_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
   asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
   asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
-SCAN_MODELS = $(SCAN_DIR)/cells/lvt.v $(SCAN_DIR)/cells/slvt.v
+SCAN_MODELS = $(SCAN_DIR)/cells/lvt.v $(SCAN_DIR)/cells/slvt.v $(SCAN_DIR)/cells/sram.v
 
 SCAN_FILES_part = $(SCAN_MODELS) $(SCAN_PART_NETLIST)
 SCAN_FILES_top = $(SCAN_MODELS) tb/macros/fakeram7_64x256.sv $(SCAN_PART_NETLIST) $(SCAN_TOP_NETLIST) +define+SCAN_TOP
@@ -159,6 +160,10 @@ $(SCAN_DIR)/cells/lvt.v: $(SCAN_KIT_MODELS)
 $(SCAN_DIR)/cells/slvt.v: $(SCAN_KIT_MODELS)
 	mkdir -p $(@D)
 	cat $^ | sed -E -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' > $@
+
+$(SCAN_DIR)/cells/sram.v: $(SCAN_KIT_MODELS)
+	mkdir -p $(@D)
+	cat $^ | sed -E -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SRAM/g' > $@
 
 $(SCAN_DIR)/part.chains: $(SCAN_PART_NETLIST) scripts/scan_chains.py
 	mkdir -p $(@D)
