@@ -20,7 +20,8 @@ SOUTH_MIDDLE = "clk_link"
 NORTH_MIDDLE = "clk_slc_out"
 SYNC_FIRST = ["*sync*.stage[[]0[]]*"]
 LIMITS = "signoff/wbo_part.limits.toml"
-KIT_LEFS = ["lef/asap7sc7p5t_28_L_1x_220121a.lef", "lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+KIT_LEFS = ["lef/asap7sc7p5t_28_L_1x_220121a.lef", "lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+            "lef/asap7sc7p5t_28_SRAM_1x_220121a.lef"]
 
 
 def read_lef(paths):

@@ -19,7 +19,7 @@ PART_TOP_LAYER = "M6"
 TOP_TOP_LAYER = "M7"
 OVER_PARTITION_LAYER = "M7"
 KIT_LEFS = ["lef/asap7_tech_1x_201209.lef", "lef/asap7sc7p5t_28_L_1x_220121a.lef",
-            "lef/asap7sc7p5t_28_SL_1x_220121a.lef", "lef/fakeram7_64x256.lef"]
+            "lef/asap7sc7p5t_28_SL_1x_220121a.lef", "lef/asap7sc7p5t_28_SRAM_1x_220121a.lef", "lef/fakeram7_64x256.lef"]
 NOT_CELLS = ("CORE WELLTAP", "CORE SPACER")
 SIGNOFF_CONFIGS = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "signoff")
 ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")

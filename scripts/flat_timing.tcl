@@ -11,7 +11,7 @@ suppress_msg 1212 1010
 
 # cells at one corner, and the SRAM's typical view, derated in the constraints
 set tag [dict get {slow SS fast FF} $corner]
-foreach vt {LVT SLVT} {
+foreach vt [kit_vts] {
   foreach file [kit_liberty $vt $tag] {
     read_liberty $file
   }

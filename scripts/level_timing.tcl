@@ -11,7 +11,7 @@ suppress_msg 1212 1010
 
 # cells at one corner, the SRAM's typical view and, at the top, the partition's view of the same corner
 set tag [dict get {slow SS fast FF} $corner]
-foreach vt {LVT SLVT} {
+foreach vt [kit_vts] {
   foreach file [kit_liberty $vt $tag] {
     read_liberty $file
   }

@@ -7,7 +7,7 @@ readback_open $folder/readback/spef_$corner.txt
 
 # the netlist with this corner's cells and macros, then its parasitics
 set tag [dict get {slow SS fast FF typical TT} $corner]
-foreach vt {LVT SLVT} {
+foreach vt [kit_vts] {
   foreach file [kit_liberty $vt $tag] {
     read_liberty $file
   }

@@ -6,7 +6,7 @@ source flow/lib/kit.tcl
 
 # one corner in the session, so that each view gets its own corner's clock-to-output
 set tag [dict get {slow SS fast FF typical TT} $corner]
-foreach vt {LVT SLVT} {
+foreach vt [kit_vts] {
   foreach file [kit_liberty $vt $tag] {
     read_liberty $file
   }

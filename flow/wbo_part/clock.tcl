@@ -66,6 +66,7 @@ set input [$port_buffer findITerm A]
 $input disconnect
 $input connect [[$nearest findITerm Y] getNet]
 puts "clk_slc_out: [$port_buffer getName] from [$nearest getName], [expr {$best / 1000.0}] um from the port"
+spare_freeze_flops
 save_stage $build/clock 1_tree
 
 # port budgets follow the tree from here on

@@ -8,7 +8,8 @@ set_kit_rc
 set_kit_dont_use
 
 # outline
-# the core holds the netlist at 62% with each flop counted as its scan twin, in the plan's 55 by 115 um shape
+# the core holds the netlist and its spare cells at 62% with each flop counted as its scan twin, in the plan's 55 by
+# 115 um shape
 set utilization 0.62
 set aspect [expr {115.0 / 55.0}]
 set db [ord::get_db]
@@ -24,11 +25,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 set site [[db_master TAPCELL_ASAP7_75t_L] getSite]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
+set kept_sites 976
+set kept_rows 408
+
+# spare cells that placement adds, as many clusters as the grid of release 1.2's core takes
+set cells [llength [[ord::get_db_block] getInsts]]
+set clusters [llength [spare_grid [list [list 0 0 [expr {$kept_sites * $site_width}] [expr {$kept_rows * $row_height}]]]]]
+set spare_area [spare_area $clusters $cells 0.011]
+set area [expr {$area + $spare_area}]
+puts "outline: [format %.1f $spare_area] um2 of spare cells in $clusters clusters"
+
 set rows [expr {int(round(sqrt($area / $utilization * $aspect) / $row_height))}]
 set sites [expr {int(round($area / $utilization / ($rows * $row_height) / $site_width))}]
 # release 1.2's core of 976 sites by 408 rows (52.704 by 110.16 um) stays while the netlist fills it at 62% within one point
-set kept_sites 976
-set kept_rows 408
 set kept_fill [expr {$area / ($kept_sites * $site_width * $kept_rows * $row_height)}]
 if {abs($kept_fill - $utilization) <= 0.01} {
   set sites $kept_sites

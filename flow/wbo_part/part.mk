@@ -71,8 +71,9 @@ $(PART)/final/wbo_part.gds: $(PART)/final.inputs
 	PART_BUILD=$(PART) $(call pnr_run,flow/wbo_part/finish.tcl,$(PART)/final.log)
 	python3 scripts/stream_gds.py --def $(PART)/final/wbo_part.def --tech $(PART_KIT)/KLayout/asap7.lyt \
 	  --lef $(PART_KIT)/lef/asap7_tech_1x_201209.lef --lef $(PART_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	  --lef $(PART_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --gds $(PART_KIT)/gds/asap7sc7p5t_28_L_220121a.gds \
-	  --gds $(PART_KIT)/gds/asap7sc7p5t_28_SL_220121a.gds --top wbo_part --out $(PART)/final/streamed.gds > $(PART)/gds.log 2>&1 || \
+	  --lef $(PART_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(PART_KIT)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef \
+	  --gds $(PART_KIT)/gds/asap7sc7p5t_28_L_220121a.gds --gds $(PART_KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	  --gds $(PART_KIT)/gds/asap7sc7p5t_28_SRAM_220121a.gds --top wbo_part --out $(PART)/final/streamed.gds > $(PART)/gds.log 2>&1 || \
 	  { tail -5 $(PART)/gds.log; false; }
 	mv $(PART)/final/streamed.gds $@
 

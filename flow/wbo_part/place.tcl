@@ -25,6 +25,22 @@ set_case_analysis 0 [get_ports scan_en]
 global_placement -timing_driven -skip_initial_place -density $density
 save_stage $build/place 3_timing
 
+# spare cells
+# clusters on a grid over the core, with flops of clk_slc along the north edge, clk_trk in the middle and clk_link
+# along the south edge, as the registers around each cluster stand
+set core [[ord::get_db_block] getCoreArea]
+set points [spare_grid [list [list [spare_microns [$core xMin]] [spare_microns [$core yMin]] \
+  [spare_microns [$core xMax]] [spare_microns [$core yMax]]]]]
+set dividers {u_clocks.u_trk_gate.u_icg u_clocks.u_slc_gate.u_icg}
+set trk_net [[[db_inst u_clocks.u_trk_gate.u_icg] findITerm GCLK] getNet]
+set slc_net [[[db_inst u_clocks.u_slc_gate.u_icg] findITerm GCLK] getNet]
+set roots [dict create clk_link link [$trk_net getName] trk [$slc_net getName] slc]
+set domain_nets [dict create link [db_net clk_link] trk $trk_net slc $slc_net]
+spare_insert {} $points $roots $dividers $domain_nets 0.011
+detailed_placement
+spare_freeze
+save_stage $build/place 3_spares
+
 # repair
 # repair leaves nets under case analysis alone, so scan_en is freed for it to get its buffer tree
 estimate_parasitics -placement

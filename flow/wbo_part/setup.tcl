@@ -1,7 +1,7 @@
 set design wbo_part
 set build $::env(PART_BUILD)
 
-foreach part {kit db pins scan checks report} {
+foreach part {kit db pins scan spares checks report} {
   source flow/lib/$part.tcl
 }
 

@@ -31,6 +31,7 @@ if {[dict size $rams] != 8} {
 source tools/pnr_tree.tcl
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L {*}$pnr_tree_options {*}$pnr_tree_balance_only
+spare_freeze_flops
 set ::clock_tree_built 1
 read_sdc constraints/wbo_top.func.sdc
 estimate_parasitics -placement

@@ -40,6 +40,57 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 global_placement -timing_driven -routability_driven -skip_initial_place -density $density
 save_stage $build/place 3_timing
 
+# spare cells
+# A grid of clusters over the band and the strip, less the points that fall on a macro, with more where a cell is
+# still out of reach. Two richer clusters stand at the APB and status registers, whose software-visible logic
+# changes most often after the base layers.
+set core [$block getCoreArea]
+set part_box [[db_inst u_part0] getBBox]
+set band [list [spare_microns [$core xMin]] [spare_microns [$core yMin]] [spare_microns [$core xMax]] \
+  [spare_microns [$part_box yMin]]]
+set strip [list [spare_microns [$core xMin]] [spare_microns [$part_box yMax]] [spare_microns [$core xMax]] \
+  [spare_microns [$core yMax]]]
+set points {}
+foreach point [spare_grid [list $band $strip]] {
+  lassign $point x y
+  set free 1
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    if {$x > [spare_microns [$box xMin]] - 1 && $x < [spare_microns [$box xMax]] + 1 &&
+        $y > [spare_microns [$box yMin]] - 1 && $y < [spare_microns [$box yMax]] + 1} {
+      set free 0
+    }
+  }
+  if {$free} {
+    lappend points $point
+  }
+}
+set points [concat $points [spare_cover $points]]
+proc register_centroid {pattern} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]] || ![spare_is_flop $inst]} continue
+    lassign [inst_center $inst] x y
+    set sum_x [expr {$sum_x + [spare_microns $x]}]
+    set sum_y [expr {$sum_y + [spare_microns $y]}]
+    incr count
+  }
+  require_found "a register $pattern" [expr {$count ? $count : ""}]
+  list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+set rich [list \
+  [concat [register_centroid u_apb.*] 2 [list {pclk 3 link 1}]] \
+  [concat [register_centroid u_status.*] 2 [list {link 2}]]]
+set roots [dict create clk_link link pclk pclk]
+set domain_nets [dict create link [db_net clk_link] pclk [db_net pclk]]
+spare_insert $rich $points $roots {} $domain_nets 0.011
+detailed_placement
+spare_freeze
+save_stage $build/place 3_spares
+
 # repair and legal rows
 # repair leaves nets under case analysis alone, so scan_en is freed for it to get its buffer tree
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 set design wbo_top
 set build $::env(TOP_BUILD)
 
-foreach part {kit db pins scan checks report} {
+foreach part {kit db pins scan spares checks report} {
   source flow/lib/$part.tcl
 }
 source flow/wbo_top/lib_extra.tcl
