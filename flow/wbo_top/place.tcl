@@ -41,9 +41,9 @@ global_placement -timing_driven -routability_driven -skip_initial_place -density
 save_stage $build/place 3_timing
 
 # spare cells
-# A grid of clusters over the band and the strip, less the points that fall on a macro, with more where a cell is
-# still out of reach. Two richer clusters stand at the APB and status registers, whose software-visible logic
-# changes most often after the base layers.
+# A grid of clusters over the band and the strip, where a point on a macro moves to the channel above it, with more
+# where a cell is still out of reach. Two richer clusters stand at the APB and status registers, whose
+# software-visible logic changes most often after the base layers.
 set core [$block getCoreArea]
 set part_box [[db_inst u_part0] getBBox]
 set band [list [spare_microns [$core xMin]] [spare_microns [$core yMin]] [spare_microns [$core xMax]] \
@@ -53,17 +53,16 @@ set strip [list [spare_microns [$core xMin]] [spare_microns [$part_box yMax]] [s
 set points {}
 foreach point [spare_grid [list $band $strip]] {
   lassign $point x y
-  set free 1
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} continue
     set box [$inst getBBox]
     if {$x > [spare_microns [$box xMin]] - 1 && $x < [spare_microns [$box xMax]] + 1 &&
         $y > [spare_microns [$box yMin]] - 1 && $y < [spare_microns [$box yMax]] + 1} {
-      set free 0
+      set y [expr {[spare_microns [$box yMax]] + 4}]
     }
   }
-  if {$free} {
-    lappend points $point
+  if {[lsearch -exact $points [list $x $y]] < 0} {
+    lappend points [list $x $y]
   }
 }
 set points [concat $points [spare_cover $points]]
