@@ -23,6 +23,7 @@ all: bench
 -include flow/flat.mk
 -include flow/handoff.mk
 -include flow/power.mk
+-include flow/wbo_top_eco/spares.mk
 
 # continuous integration
 # after the unit tests, three chains side by side: the top's function checks, the partition's with the trace
