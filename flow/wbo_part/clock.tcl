@@ -85,8 +85,8 @@ repair_timing -setup -setup_margin 10
 # sized down and moved to a higher threshold voltage while 30 ps of setup margin stays. At release 1.2's outline
 # the partition drew 4.051 mW, release 1.2's 3.44 mW scaled by 941/800 within 0.2%, against a goal of 4.05 mW.
 repair_timing -recover_power 100 -setup_margin 30
-# Recovery takes out buffers of nets under case analysis, which left one buffer driving the 1,300 scan enables once the
-# spares were placed, so scan_en's tree is repaired again with the net free.
+# Recovery takes out buffers of nets under case analysis, which in the first layout of release 1.4 left one buffer
+# driving 1,318 scan enables, so scan_en's tree is repaired again with the net free.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

@@ -20,6 +20,11 @@ report_hold_classes fast 15 $build/route/hold_classes_fast.rpt
 report_hold_classes slow 15 $build/route/hold_classes_slow.rpt
 # the repair pads ends that meet the margin narrowly against crosstalk, which no limit asks for
 repair_timing -hold -hold_margin 5 -hold_missed_only
+# scan_en's tree again at the wires of global route, with room for extraction: placement estimates left 208 scan
+# enables at 0.40 ns against the limit of 0.32 ns
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
