@@ -24,6 +24,7 @@ all: bench
 -include flow/handoff.mk
 -include flow/power.mk
 -include flow/wbo_top_eco/spares.mk
+-include flow/wbo_top_eco/metal.mk
 
 # continuous integration
 # after the unit tests, three chains side by side: the top's function checks, the partition's with the trace

@@ -162,7 +162,7 @@ foreach name $order {
   lappend edits "net eco_$name"
   foreach {pin net} $inputs {
     set net_name [expr {[string match eco_* $net] ? $net : [$net getName]}]
-    lappend edits "disconnect [$spare getName] $pin" "connect [$spare getName] $pin $net_name"
+    lappend edits "connect [$spare getName] $pin $net_name"
   }
   lappend edits "connect [$spare getName] [dict get $gate output] eco_$name"
   set rtl [expr {[dict exists $gate rtl] ? [dict get $gate rtl] : ""}]
@@ -172,7 +172,7 @@ foreach name $order {
 foreach rewire $rewires {
   lassign $rewire reg pin signal
   set inst [register $reg]
-  lappend edits "disconnect [$inst getName] $pin" "connect [$inst getName] $pin eco_$signal"
+  lappend edits "connect [$inst getName] $pin eco_$signal"
 }
 
 set file [open $out/edits.txt w]
