@@ -1079,3 +1079,98 @@ With 25 entries the host round trip that still gives full slice rate falls from 
 Budgets, Throughput and capacity). A host that pulls 65 ns after the request limits the faster part to about
 18.8 GB/s per slice. The bench counts host latency in clk_link cycles, so no bench run shows this. ``ENTRIES``
 stays 25, because 32 entries would break the die-area goals.
+
+Release 1.4 and 1.4.1: spare cells and a metal-only change
+==========================================================
+
+A change found after the base layers are made should cost metal masks only. Release 1.4 is a new base of both
+levels at 1.25 GHz with spare cells in clusters, and release 1.4.1 changes the top's function in metal only on
+release 1.4's routed database. Release 1.4 also mends what release 1.3 left fragile: the status counters, the
+scan order and the bench's reach. The bench leaves the locked files, since its tests grow.
+
+Spare cells
+-----------
+
+Each cluster holds the gate set below in the kit's lowest-leakage flavour (``_SRAM``), its inputs on the
+cluster's own tie-low cell and its outputs open. Spares are created after timing-driven placement, legalized,
+locked in place and set ``dont_touch``, so no repair or sizing step moves or changes them. Spare flops stay free
+until the clock tree is built, because the tree builder stops on a fixed sink, and are set ``dont_touch`` after
+it. The flow never maps logic onto the spare flavour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - cell
+     - per gate set
+     - use
+   * - ``INVx1``, ``BUFx2``
+     - 2, 1
+     - inversion, a buffer on a long new net
+   * - ``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``NOR3x1``
+     - 2 each
+     - decodes and small OR and AND trees
+   * - ``AOI21x1``, ``OAI21x1``, ``XOR2x1``
+     - 1 each
+     - complex terms, compares
+   * - ``AOI22x1``
+     - 1
+     - the AOI form of a 2:1 multiplexer
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - constants
+   * - ``DFFHQNx1``
+     - one or two a cluster
+     - a register of a domain whose registers stand around the cluster
+
+A cluster reaches every standard cell within 27 um (Manhattan) of its centre, 3 um inside the 30 um allowed,
+since repair adds cells near the placed ones later. The partition's clusters stand on a grid over its core. The
+top's stand on a grid over the band under the partitions and over the strip above them, a point that falls on an
+SRAM moves to the channel above it, and a further cluster goes wherever a cell is still out of reach. Each
+cluster gets one flop for every clock domain that holds at least a fifth of the registers within its reach, at
+most two domains, on that domain's free branch (the divider gate's output for clk_trk and clk_slc). The top's
+strip holds only the slice ports' buffers and no register, so its clusters hold gates only. The top has two
+richer clusters at the centroids of the APB and status registers, with the gate set twice, three pclk flops and
+one clk_link flop in the first, and two clk_link flops in the second, because software-visible registers change
+most often after the base.
+
+Spare flops are plain ``DFFHQNx1`` and sit on no scan chain: a spare that a change brings into use is then not
+scan-tested, and the chains of the base stay as they are. The scan shift simulation runs through every chain
+either way. ``scripts/spare_inventory.py`` prints each routed level's spares by kind, its clusters with their
+flops and positions, and the farthest standard cell from a full cluster, and holds them to these rules.
+
+The spares' power is the power of the spare cells and of the clock buffers that drive only spares, from the
+per-instance power of the signed-off layout (``scripts/spare_power.py``). The power goals of release 1.3 rise by
+that cost and by at most 1%.
+
+Status counters
+---------------
+
+The three 32-bit counters take each bit's carry from a prefix tree of ANDs five levels deep, whose levels are
+kept wires, so that synthesis builds no ripple. The synthesis margin of release 1.3 is removed. The RTL proof
+shows the RTL equal to release 1.3's at every register.
+
+Scan order
+----------
+
+Within each chain's strip, the flops of one clock branch (the clock gate that a flop's clock comes through, or
+the free branch of its root) are stitched consecutively, so that a chain hops between branches about once for
+each group. Chain count, strips, direction and the rule that no chain ends on a synchronizer's first stage stay.
+
+The change of release 1.4.1
+---------------------------
+
+``STATUS[1]`` reads 1 while ``ERROR`` holds a set bit, and ``ID`` reads 0x5742_4F02 (interface, section APB
+registers). The OR of ``ERROR``'s 27 sticky bits is registered in clk_link with the link reset, taken into pclk
+by a two-stage synchronizer, and ANDed with the inverse of ``STATUS[0]``. The register in clk_link gives the
+synchronizer one foreign signal, as the sign-off's crossing check requires, and the AND keeps ``STATUS`` from
+reading 0x3 while ``STATUS[0]``'s synchronizer already sees a link reset and the OR's has not yet cleared.
+
+The change is written gate by gate in ``eco/status_error.change`` (31 gates and 3 flops). ``make spare-map``
+maps it onto the nearest free spares of the routed top, and writes the edits and the map. The stage of the
+change (``flow/wbo_top_eco``) applies only connections to release 1.4's routed and filled top, refuses any
+edit that adds, removes, moves or resizes a cell, routes the changed nets with every other net held as special
+wiring, and splices their wiring into the database. Release 1.4's RTL, bench, model and layout scripts stay as
+they are. The RTL, bench and model changes are patches in ``eco/``, which ``make eco-src`` applies to a copy in
+the build folder, and the change has its own sign-off configuration, ``wbo_top_eco``, with the top's limits and
+a frozen table that starts from release 1.4's routed top. The partition does not change.
