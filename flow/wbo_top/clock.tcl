@@ -70,11 +70,9 @@ report_clock_skew -digits 1
 report_clock_latency -include_internal_latency -digits 1
 
 # timing repair at both corners
-# repair leaves nets under case analysis alone, and scan_en is freed so that the shift paths get hold repair too.
-# The limits are repaired with room for routing: without it, the first layouts of release 1.4 left 94 scan enables
-# at 0.51 ns at sign-off against the limit of 0.32 ns.
+# repair leaves nets under case analysis alone, and scan_en is freed so that the shift paths get hold repair too
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 25
+repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
 unset_case_analysis [get_ports scan_en]
