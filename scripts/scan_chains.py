@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Trace the scan chains of a routed netlist, count their flops and inversions, and fail on unchained flops."""
+"""Trace the scan chains of a routed netlist, count their flops and inversions, and fail on unchained flops.
+With --hops, also count each chain's hops between clock branches."""
 import argparse
 import re
 import sys
@@ -10,6 +11,8 @@ SCAN_FLOP = re.compile(r"^SDFH")
 SHOWN = 5
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
+HOP_KINDS = ("same", "free_to_gated", "gated_to_free", "gate_to_gate", "across_roots")
 
 
 class NetlistError(Exception):
@@ -141,14 +144,24 @@ class Design:
         self.loads = {}
         self.gates = {}
         self.passed = set()
+        self.sequences = {}
+        self.clocks = {}
+        self.drivers = {}
+        self.branches = {}
         for cell, instance, pins in instances:
             if SCAN_FLOP.match(cell):
                 self.gates[instance] = ("flop", pins["QN"][0] if pins.get("QN") else None)
                 self.add_load(pins["SI"], instance, "SI")
+                self.clocks[instance] = pins.get("CLK", [None])[0]
             elif BUFFER.match(cell) or INVERTER.match(cell):
                 kind = "buffer" if BUFFER.match(cell) else "inverter"
                 self.gates[instance] = (kind, pins["Y"][0] if pins.get("Y") else None)
                 self.add_load(pins["A"], instance, "A")
+                if pins.get("Y"):
+                    self.drivers[pins["Y"][0]] = ("buffer", instance, pins["A"][0])
+            elif CLOCK_GATE.match(cell):
+                if pins.get("GCLK"):
+                    self.drivers[pins["GCLK"][0]] = ("gate", instance, pins.get("CLK", [None])[0])
             elif cell == part_module:
                 outputs = pin_bits(pins, "scan_out")
                 for index, net in pin_bits(pins, "scan_in").items():
@@ -191,6 +204,7 @@ class Design:
         net = f"scan_in[{index}]"
         flops = inversions = 0
         visited = set()
+        sequence = self.sequences[index] = []
         while True:
             target, path_inversions = self.next_stage(net)
             inversions += path_inversions
@@ -201,6 +215,7 @@ class Design:
             if target in visited:
                 raise NetlistError(f"scan_in[{index}] loops at {target}")
             visited.add(target)
+            sequence.append(target)
             self.passed.add(target)
             kind, output = self.gates[target]
             if kind == "flop":
@@ -218,10 +233,104 @@ class Design:
         direction, high, low = self.ports["scan_in"]
         return {index: self.trace(index) for index in range(low, high + 1)}
 
+    def branch(self, flop):
+        return self.clock_branch(self.clocks[flop], flop)
+
+    def clock_branch(self, net, user):
+        """The clock branch of a clock net, as (root input, clock gate or None): the nearest gate that the net
+        comes through, else the free branch of the input that it comes from."""
+        passed = []
+        while net not in self.branches:
+            if net is None or net in passed:
+                raise NetlistError(f"the clock of {user} comes from no input or clock gate ({net})")
+            passed.append(net)
+            if net not in self.drivers:
+                if self.ports.get(net, ("",))[0] != "input":
+                    raise NetlistError(f"the clock of {user} comes from no input or clock gate ({net})")
+                branch = (net, None)
+                break
+            kind, instance, source = self.drivers[net]
+            if kind == "gate":
+                branch = (self.clock_branch(source, instance)[0], instance)
+                break
+            net = source
+        else:
+            branch = self.branches[net]
+        for each in passed:
+            self.branches[each] = branch
+        return branch
+
+    def hops(self, index):
+        """The hops of a chain between its own flops, by kind, and its clock branches with the number of runs of
+        consecutive flops that each forms."""
+        counts = dict.fromkeys(HOP_KINDS, 0)
+        counts["flops"] = 0
+        runs = {}
+        previous = None
+        for target in self.sequences[index]:
+            if self.gates[target][0] != "flop":
+                previous = None
+                continue
+            counts["flops"] += 1
+            branch = self.branch(target)
+            if previous is None or branch != previous:
+                runs[branch] = runs.get(branch, 0) + 1
+            if previous is not None:
+                counts[hop_kind(previous, branch)] += 1
+            previous = branch
+        return counts, runs
+
     def unchained(self):
         """The scan flops, in netlist order, that no traced chain passed through."""
         return [instance for instance, (kind, _) in self.gates.items()
                 if kind == "flop" and instance not in self.passed]
+
+
+def hop_kind(launch, capture):
+    if launch == capture:
+        return "same"
+    if launch[0] != capture[0]:
+        return "across_roots"
+    if launch[1] is None:
+        return "free_to_gated"
+    if capture[1] is None:
+        return "gated_to_free"
+    return "gate_to_gate"
+
+
+def branch_name(branch):
+    root, gate = branch
+    return gate if gate is not None else f"free {root}"
+
+
+def hop_table(design, chains):
+    """One line per chain with flops of its own: flops, branches, runs and the hops of each kind, then the total."""
+    header = ["chain", "flops", "branches", "runs"] + list(HOP_KINDS)
+    rows = []
+    total = [0] * (len(header) - 1)
+    for index in sorted(chains):
+        counts, runs = design.hops(index)
+        if not runs:
+            continue
+        row = [counts["flops"], len(runs), sum(runs.values())] + [counts[kind] for kind in HOP_KINDS]
+        total = [a + b for a, b in zip(total, row)]
+        rows.append([str(index)] + [str(value) for value in row])
+    rows.append(["total"] + [str(value) for value in total])
+    widths = [max(len(line[column]) for line in [header] + rows) for column in range(len(header))]
+    return "\n".join(" ".join(text.rjust(width) for text, width in zip(line, widths)) for line in [header] + rows)
+
+
+def split_branches(design, chains):
+    """A message for each chain in which a clock branch's flops are not consecutive."""
+    messages = []
+    for index in sorted(chains):
+        _, runs = design.hops(index)
+        split = sorted((branch_name(branch), count) for branch, count in runs.items() if count > 1)
+        if split:
+            shown = ", ".join(f"{name} in {count} runs" for name, count in split[:SHOWN])
+            messages.append(f"scan_in[{index}]: {len(split)} clock branches split: {shown}"
+                            + (", ..." if len(split) > SHOWN else ""))
+    return messages
 
 
 def read_chains(path):
@@ -239,6 +348,9 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--part", help="chains of the partition netlist, as this script writes them")
     parser.add_argument("-o", "--output", help="chain file (default: standard output)")
+    parser.add_argument("--hops", metavar="FILE", help="write each chain's hops between clock branches to FILE")
+    parser.add_argument("--grouped", action="store_true",
+                        help="fail unless the flops of each clock branch are consecutive in every chain")
     args = parser.parse_args()
 
     try:
@@ -253,6 +365,20 @@ def main():
         plural = "s" if len(stray) > 1 else ""
         print(f"scan_chains: {args.netlist}: {len(stray)} scan flop{plural} on no chain: {shown}", file=sys.stderr)
         return 1
+    if args.hops or args.grouped:
+        try:
+            table = hop_table(design, chains)
+            split = split_branches(design, chains) if args.grouped else []
+        except NetlistError as error:
+            print(f"scan_chains: {args.netlist}: {error}", file=sys.stderr)
+            return 1
+        if args.hops:
+            with open(args.hops, "w") as handle:
+                handle.write(table + "\n")
+        if split:
+            for message in split:
+                print(f"scan_chains: {args.netlist}: {message}", file=sys.stderr)
+            return 1
 
     lines = [f"{index} {flops} {inversions}" for index, (flops, inversions) in sorted(chains.items())]
     if args.output:

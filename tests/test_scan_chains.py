@@ -7,6 +7,9 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 SMALL = "tests/cases/scan_part_small.v"
 SMALL_BAD = "tests/cases/scan_part_small_bad.v"
 UNCHAINED = "tests/cases/scan_part_unchained.v"
+BRANCHES = "tests/cases/scan_part_branches.v"
+BRANCHES_SPLIT = "tests/cases/scan_part_branches_split.v"
+BRANCHES_CLOCK_BAD = "tests/cases/scan_part_branches_clock_bad.v"
 
 
 def trace(netlist):
@@ -14,6 +17,14 @@ def trace(netlist):
                          text=True)
     assert run.returncode == 0, run.stderr
     return run.stdout.split("\n")[:-1]
+
+
+def hops(netlist, folder, *options):
+    table = folder / "hops.txt"
+    run = subprocess.run([sys.executable, "scripts/scan_chains.py", netlist, "--hops", str(table), *options],
+                         cwd=ROOT, capture_output=True, text=True)
+    rows = [line.split() for line in table.read_text().splitlines()] if table.exists() else None
+    return run, rows
 
 
 def shift(netlist, name):
@@ -44,6 +55,43 @@ def test_trace_fails_on_unchained_flops():
     assert run.returncode != 0
     assert run.stdout == ""
     assert "2 scan flops on no chain: stray.flop[0]$_DFF_P_, stray.flop[1]$_DFF_P_" in run.stderr
+
+
+# chain 1 runs from gate_a to gate_b, which hangs from gate_a, and on to a free flop; chain 3 ends on pclk
+def test_hops_by_branch_kind(tmp_path):
+    run, rows = hops(BRANCHES, tmp_path, "--grouped")
+    assert run.returncode == 0, run.stderr
+    assert rows == [
+        ["chain", "flops", "branches", "runs", "same", "free_to_gated", "gated_to_free", "gate_to_gate",
+         "across_roots"],
+        ["0", "4", "2", "2", "2", "1", "0", "0", "0"],
+        ["1", "4", "3", "3", "1", "0", "1", "1", "0"],
+        ["2", "2", "1", "1", "1", "0", "0", "0", "0"],
+        ["3", "3", "2", "2", "1", "0", "0", "0", "1"],
+        ["total", "13", "8", "8", "5", "1", "1", "1", "1"],
+    ]
+    assert run.stdout.split("\n")[:-1] == ["0 4 4", "1 4 4", "2 2 2", "3 3 3"]
+
+
+# chain 0 alternates between the free branch and gate_a
+def test_grouped_fails_on_split_branch(tmp_path):
+    run, rows = hops(BRANCHES_SPLIT, tmp_path)
+    assert run.returncode == 0, run.stderr
+    assert rows[1] == ["0", "4", "2", "4", "0", "2", "1", "0", "0"]
+    run, rows = hops(BRANCHES_SPLIT, tmp_path, "--grouped")
+    assert run.returncode != 0
+    assert run.stdout == ""
+    assert "scan_in[0]: 2 clock branches split: free clk_link in 2 runs, gate_a in 2 runs" in run.stderr
+    assert "scan_in[1]" not in run.stderr
+
+
+# one flop of chain 2 is clocked from an AND gate, which is neither an input nor a clock gate
+def test_hops_fail_on_untraced_clock(tmp_path):
+    assert trace(BRANCHES_CLOCK_BAD) == ["0 4 4", "1 4 4", "2 2 2", "3 3 3"]
+    run, rows = hops(BRANCHES_CLOCK_BAD, tmp_path)
+    assert run.returncode != 0
+    assert rows is None
+    assert "the clock of chain2.logic[1]$_DFF_P_ comes from no input or clock gate (clock_c)" in run.stderr
 
 
 def test_shift_passes():

@@ -35,8 +35,9 @@ proc inst_center {inst} {
 
 # stitch the scan flops into as many chains as ports are given, by place: chain c takes the c-th strip from the
 # west with an equal share of the flops, and runs north up the strip's west half and south down its east half,
-# so both of its ends lie on the south edge. No chain ends on a flop whose name matches a pattern in no_last
-# (a synchroniser's first stage), whose output may be metastable and would leave the block unsynchronised
+# so both of its ends lie on the south edge. The flops of each clock branch stay together along that path
+# (scan_group_by_branch). No chain ends on a flop whose name matches a pattern in no_last (a synchroniser's first
+# stage), whose output may be metastable and would leave the block unsynchronised
 proc scan_stitch {inputs outputs no_last} {
   set block [ord::get_db_block]
   set flops {}
@@ -58,7 +59,7 @@ proc scan_stitch {inputs outputs no_last} {
     set order [concat \
       [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]] \
       [lsort -integer -decreasing -index 1 [lrange $strip $half end]]]
-    set chain [lmap entry $order { lindex $entry 2 }]
+    set chain [scan_group_by_branch [lmap entry $order { lindex $entry 2 }]]
 
     set end [expr {[llength $chain] - 1}]
     set good $end
@@ -75,11 +76,81 @@ proc scan_stitch {inputs outputs no_last} {
       set previous [scan_output_net $block $inst]
     }
     scan_drive_port $block [lindex $outputs $c] $previous
-    lappend report "[lindex $inputs $c] -> [lindex $outputs $c]: [llength $chain] flops"
+    lappend report "[lindex $inputs $c] -> [lindex $outputs $c]: [llength $chain] flops, [scan_branch_runs $chain]"
   }
   foreach line $report {
     puts "scan_stitch: $line"
   }
+}
+
+# the clock gate that drives a flop's clock net, or the net itself where no gate does; this runs before the clock
+# tree, so no buffer stands between
+proc scan_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName] has no clock"
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return "free [$net getName]"
+}
+
+# reorder a chain, given in path order, so that the flops of each clock branch are consecutive and a hop between
+# branches comes about once per branch. Each branch keeps the path order among its own flops, and the branches
+# follow one another by their mean position on the path. The branch of the first flop goes first and, of the
+# others, the one that reaches furthest goes last, so the chain still starts and ends near the path's ends.
+proc scan_group_by_branch {insts} {
+  set members [dict create]
+  set index 0
+  foreach inst $insts {
+    dict lappend members [scan_branch $inst] [list $index $inst]
+    incr index
+  }
+  set first [scan_branch [lindex $insts 0]]
+  set groups {}
+  dict for {branch flops} $members {
+    if {$branch eq $first} continue
+    set sum 0
+    foreach member $flops {
+      incr sum [lindex $member 0]
+    }
+    lappend groups [list [expr {double($sum) / [llength $flops]}] [lindex $flops end 0] $branch]
+  }
+  set order [list $first]
+  if {[llength $groups]} {
+    set last [lindex [lsort -integer -index 1 $groups] end 2]
+    foreach group [lsort -real -index 0 $groups] {
+      if {[lindex $group 2] ne $last} {
+        lappend order [lindex $group 2]
+      }
+    }
+    lappend order $last
+  }
+  set chain {}
+  foreach branch $order {
+    foreach member [dict get $members $branch] {
+      lappend chain [lindex $member 1]
+    }
+  }
+  return $chain
+}
+
+# the branches of a chain and the runs of consecutive flops that they form, for the log
+proc scan_branch_runs {chain} {
+  set branches [dict create]
+  set runs 0
+  set previous ""
+  foreach inst $chain {
+    set branch [scan_branch $inst]
+    if {$branch ne $previous} {
+      incr runs
+    }
+    dict set branches $branch 1
+    set previous $branch
+  }
+  return "[dict size $branches] clock branches in $runs runs"
 }
 
 proc scan_no_last {inst patterns} {

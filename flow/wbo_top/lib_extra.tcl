@@ -10,7 +10,8 @@ proc clock_source_net {net} {
 
 # stitch the scan flops on one clock net into as many chains as ports are given, each over an equal strip from the
 # west; a chain starts at the end of its strip nearer the die's middle, runs out along the strip's lower half and
-# back along its upper half, so both of its ends lie near the ports at the south center
+# back along its upper half, so both of its ends lie near the ports at the south center. The flops of each clock
+# branch stay together along that path (scan_group_by_branch)
 proc scan_stitch_clock {clock_net inputs outputs no_last} {
   set block [ord::get_db_block]
   set middle [expr {[[$block getDieArea] xCenter]}]
@@ -39,7 +40,7 @@ proc scan_stitch_clock {clock_net inputs outputs no_last} {
     } else {
       set order [concat [lsort -integer -index 0 $lower] [lsort -integer -decreasing -index 0 $upper]]
     }
-    set chain [lmap entry $order { lindex $entry 2 }]
+    set chain [scan_group_by_branch [lmap entry $order { lindex $entry 2 }]]
 
     set end [expr {[llength $chain] - 1}]
     set good $end
@@ -56,7 +57,8 @@ proc scan_stitch_clock {clock_net inputs outputs no_last} {
       set previous [scan_output_net $block $inst]
     }
     scan_drive_port $block [lindex $outputs $c] $previous
-    puts "scan_stitch_clock: [lindex $inputs $c] -> [lindex $outputs $c]: [llength $chain] flops on $clock_net"
+    puts "scan_stitch_clock: [lindex $inputs $c] -> [lindex $outputs $c]: [llength $chain] flops on $clock_net,\
+      [scan_branch_runs $chain]"
   }
 }
 
