@@ -167,10 +167,10 @@ $(SCAN_DIR)/cells/sram.v: $(SCAN_KIT_MODELS)
 
 $(SCAN_DIR)/part.chains: $(SCAN_PART_NETLIST) scripts/scan_chains.py
 	mkdir -p $(@D)
-	python3 scripts/scan_chains.py $(SCAN_PART_NETLIST) -o $@
+	python3 scripts/scan_chains.py $(SCAN_PART_NETLIST) --grouped -o $@
 
 $(SCAN_DIR)/top.chains: $(SCAN_TOP_NETLIST) $(SCAN_DIR)/part.chains scripts/scan_chains.py
-	python3 scripts/scan_chains.py $(SCAN_TOP_NETLIST) --part $(SCAN_DIR)/part.chains -o $@
+	python3 scripts/scan_chains.py $(SCAN_TOP_NETLIST) --part $(SCAN_DIR)/part.chains --grouped -o $@
 
 # a level passes when the simulator exits 0 and the bench ends on SCAN PASS
 .PHONY: scan scan-part scan-top
