@@ -23,6 +23,7 @@ all: bench
 -include flow/flat.mk
 -include flow/handoff.mk
 -include flow/power.mk
+-include flow/wbo_top_eco/eco.mk
 -include flow/wbo_top_eco/spares.mk
 -include flow/wbo_top_eco/metal.mk
 

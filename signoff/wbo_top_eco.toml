@@ -1,0 +1,123 @@
+include = "signoff/wbo_top_eco.limits.toml"
+design = "designs/wbo_top_eco.json"
+
+[files]
+synth = "build/wbo_top_eco/synth/synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wbo_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wbo_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "wbo_part"
+lef = "build/wbo_part/views/wbo_part.lef"
+gds = "build/wbo_part/final/wbo_part.gds"
+lib = { slow = "build/wbo_part/views/wbo_part_slow.lib", fast = "build/wbo_part/views/wbo_part_fast.lib", typical = "build/wbo_part/views/wbo_part_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+reason = "asynchronous link reset from the chip, synchronized into clk_link"
+
+[[timing.port]]
+name = "presetn"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+# In the functional mode the tester holds the scan ports and strobes them only in shift, so the constraints give
+# them 100 ps outside the block (the plan, section Modes and test); the pclk chain's bit 35 keeps the APB budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[allow]]
+what = "constant_output"
+names = ["d2h_rsp_opcode[2]", "d2h_rsp_opcode[4]"]
+reason = "the unit sends only RspIHitI and RspIFwdM, which agree in these bits (bit 4 is 0, bit 2 is 1)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, and the only writable register, CONFIG, holds eight bits"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.config_q", "u_apb.req_q", "u_status.ack_q"]
+reason = "static configuration bits, and the request and acknowledge of the status read handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status.error_any_q"]
+reason = "the OR of the ERROR bits, registered in clk_link and taken into pclk by a two-stage synchronizer for STATUS[1]. It rises once and falls only with the link reset, so a sample one pclk cycle late does no harm"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.pipe_q"]
+reason = "the link-domain reset is synchronized into pclk, where it ends link-domain reads with an error"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.sel_q"]
+to = ["u_status.data_q"]
+reason = "the register select is held through the read handshake and taken in clk_link only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.data_q"]
+to = ["u_apb.prdata_q"]
+reason = "the read value is held in clk_link until the synchronized acknowledge lets pclk take it"
+
+# the estimate at 800 ps, below the 86.7 mW target: of release 1.2's 64.14 mW at 941 ps, the limits' 24.0 mW for the
+# eight SRAMs stays and the other 40.14 mW scales by 941/800 (47.2 mW), 71.2 mW; the top's synthesis margin adds
+# 0.6% to its own logic's synthesized area, about 0.04 mW of its 7 mW, so 71.3 mW
+[[goal]]
+figure = "power_mw"
+max = 71.3
+
+# each fault a wrong version of the change that the bench must catch
+[[fault]]
+patch = "tests/cases/status_one_stage.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_not_masked.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_or_no_bad_opcode.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_old_id.patch"
+build = "make eco-src"
+fails = "bench"
