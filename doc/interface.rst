@@ -862,7 +862,7 @@ from an earlier access.
      - ID
      - RO
      - pclk
-     - 0x5742_4F01
+     - 0x5742_4F02 from release 1.4.1, 0x5742_4F01 before. [7:0] is the revision
    * - 0x004
      - CONFIG
      - RW
@@ -874,7 +874,8 @@ from an earlier access.
      - STATUS
      - RO
      - pclk
-     - [0] link domain in reset, as synchronized into pclk
+     - [0] link domain in reset, as synchronized into pclk. [1] from release 1.4.1: ``ERROR`` holds a set
+       bit, read 0 while [0] reads 1 (see below). Other bits read 0
    * - 0x010
      - REQ_COUNT
      - RO
@@ -903,6 +904,13 @@ from an earlier access.
      - link
      - [7:0] D2H request credits held, [15:8] D2H data credits held and not spent by a grant, [23:16]
        D2H response credits held and not reserved
+
+``STATUS[1]`` is the OR of ``ERROR``'s bits, registered in clk_link, taken into pclk by a two-stage
+synchronizer and ANDed with the inverse of ``STATUS[0]``. It follows ``ERROR`` one clk_link cycle and two to
+three pclk cycles late, and it completes in the first access cycle like every pclk register, so firmware can
+poll it during a link reset, when a read of ``ERROR`` ends with an error. The AND keeps ``STATUS`` from reading
+0x3: on a link reset ``STATUS[0]``'s synchronizer can see the reset up to a clk_link cycle before the OR's
+register has cleared. Releases up to 1.4 read 0 in ``STATUS[1]``.
 
 The link-domain registers are cleared by the link reset. An unmapped address reads 0 with
 ``apb_pslverr`` = 1. A write to a read-only register (the link-domain registers included) or to an
