@@ -232,7 +232,10 @@ def check_chains(layout, outputs, report):
     for (inst, pin), net in driver.items():
         sources[net] = (inst, pin)
     flops = {name for name, (master, _) in layout.components.items() if master.startswith("SDFH")}
-    plain = [name for name, (master, _) in layout.components.items() if master.startswith(("DFF", "SDFL"))]
+    # spare flops stay off the chains by design, and are counted apart
+    plain = [name for name, (master, _) in layout.components.items()
+             if master.startswith(("DFF", "SDFL")) and not name.startswith("spare_")]
+    spares = sum(1 for name, (master, _) in layout.components.items() if master.startswith("DFF") and name.startswith("spare_"))
 
     # repair may have put buffers and inverter pairs between a flop and the next one's scan input
     def reach(net, seen):
@@ -272,6 +275,7 @@ def check_chains(layout, outputs, report):
     balanced = max(counts) - min(counts) <= 1 if counts else False
     report.item("scan chains", not problems and not loose and not plain and balanced,
                 f"{CHAINS} chains of {', '.join(map(str, counts))} flops, {loose} scan flops and {len(plain)} plain flops outside"
+                + (f", {spares} spare flops off the chains" if spares else "")
                 + (f"; {'; '.join(problems)}" if problems else ""))
 
     def root(net, depth=0):
