@@ -65,8 +65,9 @@ top = "wbo_part_tb"
 files = ["tb/wbo_part_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
-# the estimate at 800 ps, below the 4.5 mW target: release 1.2's 3.44 mW at 941 ps scaled by 941/800 (4.05 mW);
-# the timing session's fixes change no cell of the partition
+# below the 4.5 mW target: release 1.3's goal, release 1.2's 3.44 mW at 941 ps scaled by 941/800 (4.05 mW), with
+# the spares' 0.006 mW (the spare cells and the clock buffers that drive only spares, in the per-instance power of
+# release 1.4's layout) and 0.034 mW (0.8%) of the 1% allowed for the spread between layouts
 [[goal]]
 figure = "power_mw"
-max = 4.05
+max = 4.09

@@ -92,9 +92,10 @@ from = ["u_status.data_q"]
 to = ["u_apb.prdata_q"]
 reason = "the read value is held in clk_link until the synchronized acknowledge lets pclk take it"
 
-# the estimate at 800 ps, below the 86.7 mW target: of release 1.2's 64.14 mW at 941 ps, the limits' 24.0 mW for the
-# eight SRAMs stays and the other 40.14 mW scales by 941/800 (47.2 mW), 71.2 mW; the top's synthesis margin adds
-# 0.6% to its own logic's synthesized area, about 0.04 mW of its 7 mW, so 71.3 mW
+# below the 86.7 mW target: release 1.3's goal of 71.3 mW (of release 1.2's 64.14 mW at 941 ps, the limits' 24.0 mW
+# for the eight SRAMs stays and the other 40.14 mW scales by 941/800, with 0.04 mW for a synthesis margin that release
+# 1.4 drops), with the top's spares' 0.032 mW (the spare cells and the clock buffers that drive only spares, in the
+# per-instance power of release 1.4's layout) and 0.27 mW (0.4%) of the 1% allowed for the spread between layouts
 [[goal]]
 figure = "power_mw"
-max = 71.3
+max = 71.6

@@ -3,6 +3,38 @@ design = "designs/wbo_top_eco.json"
 
 [files]
 synth = "build/wbo_top_eco/synth/synth.v"
+def = "build/wbo_top_eco/layout/final/wbo_top.def"
+gds = "build/wbo_top_eco/layout/final/wbo_top.gds"
+
+# Release 1.4's routed and filled top. Each changed net is routed again whole, so its former wires go from every layer
+# it used and a new pin connection adds a via on M1: the change costs the masks of M1 to M7 and V1 to V6.
+[frozen]
+start = "build/wbo_top/final/wbo_top.def"
+keep = ["pins", "pin_order", "outline", "ports", "base_layers", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "a metal-only change on spare cells placed in release 1.4's base layers, with the clock tree and its sinks as they were"
+
+# the change's own targets: no cell added, removed, resized or moved, and the nets that the stage lists as changed
+# (85: 34 new nets, 45 existing nets that the change reads or takes a load from, 6 tie nets that lose pins)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 85
 
 [[mode]]
 name = "func"
@@ -94,12 +126,13 @@ from = ["u_status.data_q"]
 to = ["u_apb.prdata_q"]
 reason = "the read value is held in clk_link until the synchronized acknowledge lets pclk take it"
 
-# the estimate at 800 ps, below the 86.7 mW target: of release 1.2's 64.14 mW at 941 ps, the limits' 24.0 mW for the
-# eight SRAMs stays and the other 40.14 mW scales by 941/800 (47.2 mW), 71.2 mW; the top's synthesis margin adds
-# 0.6% to its own logic's synthesized area, about 0.04 mW of its 7 mW, so 71.3 mW
+# below the 86.7 mW target: release 1.3's goal of 71.3 mW (of release 1.2's 64.14 mW at 941 ps, the limits' 24.0 mW
+# for the eight SRAMs stays and the other 40.14 mW scales by 941/800, with 0.04 mW for a synthesis margin that release
+# 1.4 drops), with the top's spares' 0.032 mW (the spare cells and the clock buffers that drive only spares, in the
+# per-instance power of release 1.4's layout) and 0.27 mW (0.4%) of the 1% allowed for the spread between layouts
 [[goal]]
 figure = "power_mw"
-max = 71.3
+max = 71.6
 
 # each fault a wrong version of the change that the bench must catch
 [[fault]]
