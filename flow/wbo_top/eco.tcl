@@ -26,7 +26,6 @@ with_output_to_variable limits {
 set_case_analysis 0 [get_ports scan_en]
 puts $limits
 set nets {}
-set crowded {}
 set section ""
 foreach line [split $limits \n] {
   if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} continue
@@ -35,19 +34,18 @@ foreach line [split $limits \n] {
   if {$net ni $nets} {
     lappend nets $net
   }
-  if {$section eq "fanout" && $net ni $crowded} {
-    lappend crowded $net
-  }
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # buffers on the violating nets
-# one buffer halfway between the driver and the loads it takes over halves the wire each stage drives; on a net
-# over its fanout limit it takes only the half of the loads farther from the driver
+# the loads are split by place into groups of at most 16, and each group gets a buffer halfway between the driver
+# and the group's centroid; a single buffer for all loads moved a 93-load violation of scan_en's tree onto the
+# buffer's own output
 global_route -start_incremental
 set touched {}
 set added {}
+set group_size 16
 foreach name $nets {
   set net [db_net $name]
   set driver ""
@@ -64,31 +62,36 @@ foreach name $nets {
     puts "eco: $name skipped, no driver or no load"
     continue
   }
+  set groups [expr {int(ceil([llength $loads] / double($group_size)))}]
+  set columns [expr {int(ceil(sqrt($groups)))}]
   lassign [$driver getAvgXY] -> driver_x driver_y
-  set by_distance [lsort -integer -index 0 [lmap load $loads {
-    list [expr {abs([lindex $load 0] - $driver_x) + abs([lindex $load 1] - $driver_y)}] {*}$load
-  }]]
-  if {$name in $crowded} {
-    set by_distance [lrange $by_distance [expr {[llength $by_distance] / 2}] end]
+  set by_x [lsort -integer -index 0 $loads]
+  set per_column [expr {int(ceil([llength $by_x] / double($columns)))}]
+  lappend touched $name
+  for {set column 0} {$column < $columns} {incr column} {
+    set strip [lsort -integer -index 1 [lrange $by_x [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
+    for {set first 0} {$first < [llength $strip]} {incr first $group_size} {
+      set group [lrange $strip $first [expr {$first + $group_size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach load $group {
+        lassign $load x y term
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins [sta::db_to_sta_pin $term]
+      }
+      set count [llength $group]
+      set location [list [ord::dbu_to_microns [expr {($driver_x + $sum_x / $count) / 2}]] \
+        [ord::dbu_to_microns [expr {($driver_y + $sum_y / $count) / 2}]]]
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $location \
+        -buffer_name eco_buffer -net_name eco_net]
+      set output [get_name [get_nets -of_objects [get_pins [get_name $buffer]/Y]]]
+      puts "eco: $name from [[$driver getInst] getName], [get_name $buffer] at $location drives $count loads on $output"
+      lappend added [get_name $buffer]
+      lappend touched $output
+    }
   }
-  set sum_x 0
-  set sum_y 0
-  set pins {}
-  foreach load $by_distance {
-    lassign $load -> x y term
-    incr sum_x $x
-    incr sum_y $y
-    lappend pins [sta::db_to_sta_pin $term]
-  }
-  set count [llength $by_distance]
-  set location [list [ord::dbu_to_microns [expr {($driver_x + $sum_x / $count) / 2}]] \
-    [ord::dbu_to_microns [expr {($driver_y + $sum_y / $count) / 2}]]]
-  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $location \
-    -buffer_name eco_buffer -net_name eco_net]
-  set output [get_name [get_nets -of_objects [get_pins [get_name $buffer]/Y]]]
-  puts "eco: $name from [[$driver getInst] getName] to $count loads, [get_name $buffer] at $location drives $output"
-  lappend added [get_name $buffer]
-  lappend touched $name $output
 }
 
 # legalise the new cells only
