@@ -26,6 +26,7 @@ all: bench
 -include flow/wbo_top_eco/eco.mk
 -include flow/wbo_top_eco/spares.mk
 -include flow/wbo_top_eco/metal.mk
+-include flow/wbo_top_eco/checks.mk
 
 # continuous integration
 # after the unit tests, three chains side by side: the top's function checks, the partition's with the trace
@@ -51,9 +52,15 @@ top-early: top-synth
 	signoff run signoff/wbo_top.toml --early $(BUILD)/wbo_top/synth/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/so/top_early
 
 # every level from the RTL to GDS, then side by side the whole sign-off of each level with the flat timing and
-# the target check (and doc/path_groups.rst), and the simulations on the layouts (and doc/phase_report.rst) with
-# the proof of the RTL against release 1.3
+# the target check (and doc/path_groups.rst), and the spare inventory and map with the simulations on the layouts
+# (and doc/phase_report.rst) and the proof of the RTL against release 1.3
 .PHONY: signoff
 signoff:
 	scripts/run_steps.sh part-final part-views top-final \
-	  part-signoff:top-signoff:flat:targets+scan:phase-report:xcheck:rtl-equiv:rtl-equiv-bad
+	  part-signoff:top-signoff:flat:targets+spare-inventory:spare-map:scan:phase-report:xcheck:rtl-equiv:rtl-equiv-bad
+
+# release 1.4.1 on the layouts and the partition's sign-off of release 1.4 in the same build folder: the change, its
+# sign-off, flat timing, the target check, the scan shift and four-state runs, and the new case on the old RTL
+.PHONY: eco
+eco:
+	scripts/run_steps.sh eco-src eco-synth eco-layout eco-signoff:eco-flat:eco-targets+eco-scan:eco-xcheck:eco-bench-old

@@ -10,3 +10,9 @@ $(SPARE_MAP)/edits.txt: $(TOP_BUILD)/finish.odb $(SPARE_MAP_CHANGE) flow/wbo_top
 	$(TOP_ENV) SPARE_MAP_DB=$(TOP_BUILD)/final/wbo_top.odb SPARE_MAP_CHANGE=$(SPARE_MAP_CHANGE) SPARE_MAP_OUT=$(SPARE_MAP) \
 	  $(call pnr_run,flow/wbo_top_eco/spare_map.tcl,$(SPARE_MAP)/map.log)
 	cat $(SPARE_MAP)/map.rst
+
+# the spare cells of both routed levels, held to their targets
+.PHONY: spare-inventory
+spare-inventory: $(BUILD)/wbo_part/final/wbo_part.gds $(TOP_BUILD)/final/wbo_top.gds
+	python3 scripts/spare_inventory.py --design wbo_part $(BUILD)/wbo_part/final/wbo_part.def
+	python3 scripts/spare_inventory.py --design wbo_top $(TOP_BUILD)/final/wbo_top.def
