@@ -512,3 +512,62 @@ Checked on release 1.2's layouts at the new clocks before the change:
      - minor
      - Power recovery after the setup repair sizes cells off the critical paths down (4.043 mW).
      - the whole sign-off's power check of the partition
+Releases 1.4 and 1.4.1: spare cells and a metal-only change
+===========================================================
+
+Release 1.4 is a new base of both levels with spare cells, and release 1.4.1 adds ``STATUS[1]`` and a new
+``ID`` in metal only on release 1.4's routed top. Each row is a fault found in the plan of the change before it
+was made, with its fix and the test or run that covers it (run records "Release 1.4" and "Release 1.4.1").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - ``STATUS[1]`` needs a clk_link register for the OR of ``ERROR``'s sticky bits and two pclk flops, plus
+       some 30 gates at the crowded south centre. One pclk spare flop a cluster near the APB registers cannot
+       build it, and an ECO may add no cell.
+     - serious
+     - Two richer clusters at the APB and status registers: the gate set twice, three pclk flops and one
+       clk_link flop in the first, two clk_link flops in the second. The change is written gate by gate and
+       mapped onto release 1.4's placed spares (``make spare-map``) before release 1.4 is signed off.
+     - the spare inventory of the top (rich clusters), the map in release 1.4's record, release 1.4.1's
+       sign-off with its frozen table
+   * - T2
+     - On a link reset ``STATUS[0]``'s synchronizer sees the reset before ``ERROR``'s registered OR clears
+       through its own synchronizer (one clk_link cycle in the RTL), so some pclk edges would read ``STATUS`` =
+       0x3.
+     - serious
+     - ``STATUS[1]`` is the synchronized OR ANDed in pclk with the inverse of ``STATUS[0]``, and its lag is
+       stated in the interface.
+     - the bench's status case, which reads ``STATUS`` back to back across link resets at 25 phases, and the
+       fault that leaves out the AND
+   * - T3
+     - Spare flops of every domain in every cluster need new leaf branches and cost about 50 uW of clock power
+       in the partition, which met its goal by 7 uW. Two layouts with and without spares differ by more than
+       that cost.
+     - serious
+     - Flops only of the one or two domains whose registers stand around a cluster. The spares' cost is taken
+       from the per-instance power of the signed-off layout (``scripts/spare_power.py``), and each goal rises
+       by at most that cost and 1%.
+     - the sign-off power check of both levels, the spares' power in release 1.4's record
+   * - T4
+     - The bench was locked, and partition mutants 102 and 19 cannot be killed by the design's own bench.
+     - serious
+     - The bench leaves the locked files. New directed cases target top mutants 25 and 28 and the same-line
+       case. Mutants 102 (every extra load meets a free or allocated slot, so no output changes) and 19 (shows
+       only on ``snpres_fwd`` while ``snpres_valid`` is low, at the partition's ports) stay listed.
+     - the mutant draws of both levels at the release runs
+   * - T5
+     - The router moves neighbouring wires and clock trunks on an ECO, which can break hold on an untouched net
+       at +5 ps and widens the masks that the change costs.
+     - serious
+     - Every untouched net, the clocks included, is held as special wiring while the changed nets are routed,
+       and their wiring is spliced in. The stage compares every untouched net with the start, and the frozen
+       table names every layer outside the change's mask list.
+     - ``make eco-compare``, the frozen check of ``wbo_top_eco`` and its hold slack

@@ -407,6 +407,37 @@ shift. To return to functional mode, lower ``scan_en``, bring clk_link to its fu
 keep ``link_rst_n`` low for at least 32 clk_link cycles and ``presetn`` for at least 2 pclk cycles after
 ``scan_en`` falls.
 
+Spare cells and metal-only changes
+=================================
+
+From release 1.4 both levels hold spare clusters for changes after the base layers: the partition 8 clusters
+(290 cells, 1.1% of its standard cells), the top 51 clusters (977 cells), every standard cell within 27 um of a
+full cluster. Each cluster holds inverters, a buffer, two- and three-input NAND and NOR gates, an AOI21, an
+OAI21, an XOR2, an AOI22 (the multiplexer's AOI form), tie-high and tie-low cells, and one spare flop for each
+clock domain whose registers stand around it, all in the kit's ``_SRAM`` flavour, inputs on the cluster's
+tie-low cell, outputs open, and each spare flop a sink of its domain's clock tree. Spare flops sit on no scan
+chain. Spare cells are named ``spare_c<cluster>_<cell>_<n>``; ``make spare-inventory`` lists them by cluster.
+
+A later metal-only change of the top is made as release 1.4.1's was:
+
+#. The change is written gate by gate on the spares' cells, in terms of existing registers (their output QN or
+   the net on their D pin), port buffers and its own nets (``eco/status_error.change`` is the example).
+#. ``make spare-map`` maps it onto the nearest free spares of the routed top and writes the edits and the map.
+   A gate that finds no free spare of its kind stops the map: the change must then be written with the kinds that
+   remain.
+#. The stage of the change (``make eco-layout``) applies only connections, refuses any edit that adds, removes,
+   moves or resizes a cell, routes the changed nets with every other net held, and compares every untouched net
+   with the start.
+#. The change's sign-off configuration holds the result to a frozen table from the released top. Each changed
+   net is routed again whole, so the masks that a change costs are those of every layer that its nets used
+   (release 1.4.1: M1 to M7 and V1 to V6).
+
+After release 1.4.1 the top's spares are those of release 1.4 less the change's 31 gates and 3 flops. Cluster 0,
+at the APB and status registers, keeps 25 of its 39 spares, one pclk flop among them;
+cluster 1 keeps 29 of 37 with both of its clk_link flops; clusters 11, 27, 28 and 45 give 5, 3, 3 and 1 gates;
+the other 45 top clusters and every partition cluster keep all of theirs. The change's three flops are not on a
+scan chain, so they are not scan-tested.
+
 Hand-off views
 ==============
 
