@@ -30,11 +30,12 @@ all: bench
 
 # continuous integration
 # after the unit tests, three chains side by side: the top's function checks, the partition's with the trace
-# check, and the partition flow through placement with its checks and the early runs, then the simulations
-CI_STEPS = unit function-top+function-part:model-check+part-place:part-equiv:part-check:part-early:part-views-early:top-early:phase:xcheck
+# check and release 1.4.1's bench, and the partition flow through placement with its checks and the early runs,
+# then the simulations
+CI_STEPS = unit function-top+function-part:model-check:function-eco+part-place:part-equiv:part-check:part-early:part-views-early:top-early:phase:xcheck
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: test unit function-part function-top top-early
+.PHONY: test unit function-part function-top function-eco top-early
 
 test:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -47,6 +48,10 @@ function-part:
 
 function-top:
 	signoff run signoff/wbo_top.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/so/ci_top
+
+# release 1.4.1's patched sources: the lock, the design description and the patched bench
+function-eco: eco-src
+	signoff run signoff/wbo_top_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/so/ci_eco
 
 top-early: top-synth
 	signoff run signoff/wbo_top.toml --early $(BUILD)/wbo_top/synth/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/so/top_early
