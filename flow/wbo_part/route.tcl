@@ -42,7 +42,8 @@ save_stage $build/route 2_repair
 # antennas
 check_antennas -report_file $build/route/antenna_global.rpt
 
-# detailed route
-detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer M1 -top_routing_layer M6
+# detailed route, from M2 up as at the top: wiring on M1 brought the router's M1 patches beside cell pins, which made
+# M1 wider than V0 there (the deck's V0.M1.AUX.3), on AOI21x1 and AO21x1 pins
+detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer M2 -top_routing_layer M6
 check_antennas -report_file $build/route/antenna.rpt
 save_stage $build/route $design
