@@ -18,11 +18,11 @@ part-equiv-synth: $(PART)/equiv_synth/pass
 part-early: $(PART)/early/pass
 
 # a stage's stamp holds the hashes of its inputs and is rewritten only when they change, so a stage reruns on
-# content, not on file dates
+# content, not on file dates; each make writes it through a file of its own (the shell's process number), so that
+# chains side by side can check the same stamp
 define part_stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(2)'; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@tmp=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$tmp && if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 endef
 
 # synthesis

@@ -11,8 +11,8 @@ PART_FAST_LIB = $(PART_VIEWS)/wbo_part_fast.lib
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) PART_LEF=$(PART_LEF) PART_SLOW_LIB=$(PART_SLOW_LIB) PART_FAST_LIB=$(PART_FAST_LIB)
 
 # $(call top_inputs,STAMP,FILES,WORDS): STAMP holds the hash of the files and words, rewritten only when it changes
-top_inputs = mkdir -p $(dir $(1)) && { echo '$(3)'; cat $(2); } | sha256sum > $(1).new && \
-  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+top_inputs = mkdir -p $(dir $(1)) && { echo '$(3)'; cat $(2); } | sha256sum > $(1).new.$$$$ && \
+  if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-picture top-signoff FORCE
 
