@@ -571,3 +571,10 @@ was made, with its fix and the test or run that covers it (run records "Release 
        and their wiring is spliced in. The stage compares every untouched net with the start, and the frozen
        table names every layer outside the change's mask list.
      - ``make eco-compare``, the frozen check of ``wbo_top_eco`` and its hold slack
+   * - T6
+     - Found at release 1.4's first whole sign-off, not in the plan: with wiring allowed on M1, the partition's
+       router patched M1 beside the narrow A2 pins of AOI21x1 cells (tied spares) and, once those were swapped
+       in a trial, of an AO21x1, so that M1 was wider than V0 there (the deck's V0.M1.AUX.3, 5 and 1 markers).
+     - serious
+     - The partition's detailed route starts at M2, as the top's does; no M1 patch is left.
+     - the drc check of the partition at the release run
