@@ -104,10 +104,11 @@ scheme = "synchroniser"
 from = ["u_apb.config_q", "u_apb.req_q", "u_status.ack_q"]
 reason = "static configuration bits, and the request and acknowledge of the status read handshake, each through a two-stage synchronizer"
 
+# the check reads the final netlist, where the register is the spare flop of the map; a new map must name its flop here
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_status.error_any_q"]
-reason = "the OR of the ERROR bits, registered in clk_link and taken into pclk by a two-stage synchronizer for STATUS[1]. It rises once and falls only with the link reset, so a sample one pclk cycle late does no harm"
+from = ["spare_c0_flop_link_0"]
+reason = "the OR of the ERROR bits (u_status.error_any_q in the RTL), registered in clk_link on the spare flop that the change's map gives it and taken into pclk by a two-stage synchronizer for STATUS[1]. It rises once and falls only with the link reset, so a sample one pclk cycle late does no harm"
 
 [[crossing]]
 scheme = "reset"
