@@ -50,3 +50,15 @@ part-release-1.3,b7cb28d,wbo_part,RTL to GDS from an empty build folder (at c249
 top-release-1.3,b7cb28d,wbo_top,RTL to GDS from an empty build folder (at c2499ce) + whole sign-off --release,25,13414,1576.5,508.19x171.99,,34.9,0,5.1,0,0,SIGNOFF PASS; 71.01 mW (release-1.3.rst)
 flat-release-1.3,b7cb28d,both,flat timing,25,,,,,34.9,0,4.9,,,FLAT PASS; pair skew 56.1 ps; insertion 395.8 ps clk_link 405.0 ps divided
 ci-1.3,6f0fc89,both,CI in a fresh clone with an empty home folder,25,,,,,,,,,,12 of 12 steps passed in 957 s beside the release run's top sign-off
+spares-r14,0923e5a,both,placement with spares (make spare-inventory),25,,,,,,,,,,290 spares in 8 clusters (1.10%) partition; 977 in 51 (6.82%) top; farthest cell 26.9 and 26.4 um (spares.rst)
+spares-power-r14,575a449,both,per-instance power of sign-off --only power runs,25,,,,,,,,,,spares 5.8 uW partition and 32.2 uW top; no clock buffer drives only spares (spares.rst)
+scan-order-r14,7413554,both,release 1.3 layouts rebuilt with chains ordered by clock branch,25,,,,,,,,,,hold buffers on scan hops 981 to 60 partition and 188 to 80 top (scan-order.rst)
+counters-r14,b18bb36,wbo_top,RTL proof against release 1.3 (make rtl-equiv),25,,,,,,,,,,EQUIVALENT at every register; the wrong-carry copy shows a difference; top synthesized with no margin
+bench-r14,15d358f,wbo_top,top mutant draw (signoff --only mutants),25,,,,,,,,,,30 of 30 and 20 of 20 caught; mutants 25 and 28 killed; same-line case reached (bench-mutants-1.4.rst)
+part-r14-a,1ffa55f,wbo_part,whole sign-off --record,25,,3874.1,54.86x112.32,,88.6,0,5.6,0,5,FAIL: drc (V0.M1.AUX.3: 5 markers on tied AOI21x1 spares from the router's M1 patches); 4.0583 mW
+top-r14-a,1ffa55f,wbo_top,whole sign-off without levels/power/goals/record,25,,1706.9,508.19x171.99,,90.1,0,4.5,0,4,FAIL: drc (the partition's 4 V0.M1.AUX.3 markers in the merged GDS); 25 checks passed
+part-r14-b,5c53dfa+trial,wbo_part,AOI21xp5 and OAI21xp5 spares + signoff --only drc,25,,,,,,,,,1,FAIL: drc (one V0.M1.AUX.3 marker on a logic AO21x1)
+part-r14-c,5c53dfa+trial,wbo_part,detailed route from M2 + signoff --only drc routing,25,,,,,,,,,0,drc and routing PASS; no M1 patch left (73 before)
+eco-r14-a,1ffa55f,wbo_top_eco,metal-only change on the dev top (make eco-layout),25,,,,,,,,,0,85 nets changed; route 16 s with 0 violations; 22998 untouched nets and 149 clock nets unchanged
+top-r14-b,744edec,wbo_top,RTL to GDS (clean checkout),25,,,,,,,,,910,FAIL: route left 910 violations; the setup repair's finish at global route added 7944 buffers on nets into the partitions
+top-r14-c,262a399,wbo_top,route stage with the setup repair on failing paths alone,25,,,,,67.0,0,1.0,,0,flow figures; 311 hold buffers (466 in release 1.3)
