@@ -411,8 +411,8 @@ Spare cells and metal-only changes
 =================================
 
 From release 1.4 both levels hold spare clusters for changes after the base layers: the partition 8 clusters
-(290 cells, 1.1% of its standard cells), the top 51 clusters (977 cells), every standard cell within 27 um of a
-full cluster. Each cluster holds inverters, a buffer, two- and three-input NAND and NOR gates, an AOI21, an
+(290 cells, 1.1% of its standard cells), the top 50 clusters (961 cells, 6.7%), every standard cell within 27 um
+of a full cluster. Each cluster holds inverters, a buffer, two- and three-input NAND and NOR gates, an AOI21, an
 OAI21, an XOR2, an AOI22 (the multiplexer's AOI form), tie-high and tie-low cells, and one spare flop for each
 clock domain whose registers stand around it, all in the kit's ``_SRAM`` flavour, inputs on the cluster's
 tie-low cell, outputs open, and each spare flop a sink of its domain's clock tree. Spare flops sit on no scan
@@ -433,9 +433,9 @@ A later metal-only change of the top is made as release 1.4.1's was:
    (release 1.4.1: M1 to M7 and V1 to V6).
 
 After release 1.4.1 the top's spares are those of release 1.4 less the change's 31 gates and 3 flops. Cluster 0,
-at the APB and status registers, keeps 25 of its 39 spares, one pclk flop among them;
-cluster 1 keeps 29 of 37 with both of its clk_link flops; clusters 11, 27, 28 and 45 give 5, 3, 3 and 1 gates;
-the other 45 top clusters and every partition cluster keep all of theirs. The change's three flops are not on a
+at the APB and status registers, keeps 24 of its 39 spares, one pclk flop among them and no clk_link flop;
+cluster 1 keeps 30 of 37 with both of its clk_link flops; clusters 11, 27, 28 and 47 give 7, 3, 1 and 1 gates;
+the other 44 top clusters and every partition cluster keep all of theirs. The change's three flops are not on a
 scan chain, so they are not scan-tested.
 
 Hand-off views

@@ -3,8 +3,10 @@ Spare cells of release 1.4
 
 Release 1.4 places spare clusters at both levels after timing-driven placement (``flow/lib/spares.tcl``, called
 from each level's ``place.tcl``), in the kit's lowest-leakage flavour (``_SRAM``), and locks them. The figures
-below are from the layouts built on 2026-12-21 at commit 7f08f3b's flow (partition at 13:14, top at 13:30), which
-the release run rebuilds from an empty build folder; ``make spare-inventory`` prints them.
+below are from the layouts of the record runs of release 1.4 (commit 4d99f02's flow, built from an empty build
+folder on 2026-12-21), which the release run rebuilds with the same hashes; ``make spare-inventory`` prints them.
+The first layouts of the day (commit 7f08f3b's flow) had 51 top clusters with 977 spares (6.82%); the partition's
+route from M2 changed its timing views, and with them the top's placement.
 
 Inventory
 ---------
@@ -18,20 +20,20 @@ Inventory
      - top
    * - clusters
      - 8, on a 2 by 4 grid over the core
-     - 51: 2 richer ones at the APB and status registers, 32 on the grid of the band, 10 on the strip, and 7
+     - 50: 2 richer ones at the APB and status registers, 32 on the grid of the band, 10 on the strip, and 6
        more where a cell was still out of reach
    * - spare cells, share of the level's standard cells
      - 290 of 26,266 (1.10%)
-     - 977 of 14,336 (6.82%)
+     - 961 of 14,446 (6.65%)
    * - gate sets a cluster
      - 2
      - 1, the two richer clusters 2
    * - spare flops and their clocks
      - 10: 6 clk_trk, 4 clk_slc
-     - 25: 3 pclk and 22 clk_link
+     - 27: 3 pclk and 24 clk_link
    * - farthest standard cell from a full cluster
      - 26.9 um
-     - 26.4 um
+     - 26.5 um
    * - richer clusters (APB, status and response-input registers)
      - n/a
      - 14 clusters cover them, with 3 pclk and 14 clk_link flops and 16 gate sets
@@ -50,8 +52,9 @@ Power
 -----
 
 The spares' power is that of the spare cells and of the clock buffers that drive only spares, from the
-per-instance power of sign-off runs on the same layouts (``signoff run ... --only power``, folders
-``so/part_power5`` and ``so/top_timing6``, read by ``scripts/spare_power.py``).
+per-instance power of the record runs of release 1.4 (``make signoff SIGNOFF_FLAGS=--record``, folders
+``signoff/wbo_part`` and ``signoff/wbo_top``, read by ``scripts/spare_power.py``). The goals were raised from runs
+on the first layouts of the day (``signoff run ... --only power``), which gave 5.8 and 32.2 uW.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +65,7 @@ per-instance power of sign-off runs on the same layouts (``signoff run ... --onl
      - top
    * - spares' power
      - 5.8 uW
-     - 32.2 uW
+     - 35.2 uW
    * - of which leakage
      - 0.01 uW
      - 0.02 uW
@@ -71,7 +74,7 @@ per-instance power of sign-off runs on the same layouts (``signoff run ... --onl
      - none
    * - goal of release 1.3, raised
      - 4.05 to 4.09 mW (0.006 mW spares, 0.034 mW spread)
-     - 71.3 to 71.6 mW (0.032 mW spares, 0.27 mW spread)
+     - 71.3 to 71.6 mW (0.035 mW spares, 0.265 mW spread)
 
 Almost all of it is the spare flops' clock pins. No clock buffer drives only spares, so no branch of the trees
 was built for them alone.
@@ -97,29 +100,31 @@ The map of release 1.4.1's change
 
 ``make spare-map`` maps ``eco/status_error.change`` onto the free spares of release 1.4's routed top, nearest to
 the mean place of each gate's inputs. All 31 gates and 3 flops found a spare of their kind, every one within
-28 um of its inputs, in clusters 0, 1, 11, 27, 28 and 45 at the south centre. The map of the layouts above:
+29 um of its inputs, in clusters 0, 1, 11, 27, 28 and 47 at the south centre. The map of the layouts above:
 
 ::
 
-  gate                spare                         from inputs (um)   RTL register
-  any_0 .. any_8      9 NAND3x1 of clusters 0, 1, 27, 28   1.2 to 27.8
-  none_0 .. none_2    3 NOR3x1 of clusters 1, 27, 28       1.2 to 11.5
-  any                 spare_c0_nand3x1_1                   18.3
-  any_n               spare_c0_invx1_2                      4.2
-  error_any_d         spare_c0_nor2x1_3                     6.5
-  error_any           spare_c0_flop_link_0                  1.7          u_status.error_any_q
-  error_sync_d0       spare_c0_invx1_3                      3.6
-  error_sync0         spare_c0_flop_pclk_1                  1.4          u_apb.u_error_sync.stage[0]
-  error_sync_d1       spare_c0_invx1_0                      1.2
-  error_sync1         spare_c0_flop_pclk_2                  2.9          u_apb.u_error_sync.stage[1]
-  status1, status1_n  spare_c0_nor2x1_2, spare_c0_invx1_1   0.2, 2.2
-  local_0 .. local_3  NOR3x1 and NOR2x1 of clusters 11, 45  16.6 to 21.2
-  read_n0, read_n1    spare_c11_nand3x1_0, _1               7.0, 12.2
-  id_read             spare_c0_nor3x1_2                    17.1
-  status1_read        spare_c0_nor3x1_3                    10.5
-  prdata0_old_n, _d   spare_c1_invx1_3, spare_c1_nor2x1_0  13.9, 6.6
-  prdata1_n, _d       spare_c0_nor3x1_0, spare_c1_invx1_2   4.8, 13.0
+  gate                spare                                from inputs (um)   RTL register
+  any_0 .. any_8      9 NAND3x1 of clusters 0, 1, 27, 28   6.4 to 28.6
+  none_0 .. none_2    3 NOR3x1 of clusters 1, 27           1.0 to 9.3
+  any                 spare_c0_nand3x1_0                   17.1
+  any_n               spare_c0_invx1_1                      2.8
+  error_any_d         spare_c0_nor2x1_3                     6.0
+  error_any           spare_c0_flop_link_0                  1.1          u_status.error_any_q
+  error_sync_d0       spare_c0_invx1_3                      3.8
+  error_sync0         spare_c0_flop_pclk_1                  1.7          u_apb.u_error_sync.stage[0]
+  error_sync_d1       spare_c0_invx1_0                      1.1
+  error_sync1         spare_c0_flop_pclk_2                  3.2          u_apb.u_error_sync.stage[1]
+  status1, status1_n  spare_c0_nor2x1_0, spare_c0_invx1_2   0.6, 1.1
+  local_0 .. local_3  NOR3x1 and NOR2x1 of clusters 11, 47  16.2 to 21.1
+  read_n0, read_n1    spare_c11_nand3x1_0, _1               7.0, 11.9
+  id_read             spare_c0_nor3x1_2                    17.5
+  status1_read        spare_c0_nor3x1_3                    10.4
+  prdata0_old_n, _d   spare_c11_invx1_1, spare_c11_nor2x1_0 14.3, 5.6
+  prdata1_n, _d       spare_c0_nor3x1_0, spare_c1_invx1_3   5.4, 12.8
 
 The whole table, gate by gate, is ``build/wbo_top_eco/map/map.rst`` of each run. After the change, cluster 0
-keeps 25 of its 39 spares (one pclk flop among them), cluster 1 keeps 29 of 37, clusters 11, 27, 28 and 45 give
-5, 3, 3 and 1 of their 18 or 19, and the other 45 clusters keep all of theirs.
+keeps 24 of its 39 spares (one pclk flop among them, and no clk_link flop), cluster 1 keeps 30 of 37 with both
+of its clk_link flops, clusters 11, 27, 28 and 47 give 7, 3, 1 and 1 of their 18 or 19, and the other 44 top
+clusters keep all of theirs. The first map of the day, on the layouts of commit 7f08f3b's flow, used clusters 0,
+1, 11, 27, 28 and 45 with the same kinds.

@@ -67,7 +67,7 @@ plusargs = ["+seed=1", "+seed=2"]
 
 # below the 4.5 mW target: release 1.3's goal, release 1.2's 3.44 mW at 941 ps scaled by 941/800 (4.05 mW), with
 # the spares' 0.006 mW (the spare cells and the clock buffers that drive only spares, in the per-instance power of
-# release 1.4's layout) and 0.034 mW (0.8%) of the 1% allowed for the spread between layouts
+# release 1.4's signed-off layout) and 0.034 mW (0.8%) of the 1% allowed for the spread between layouts
 [[goal]]
 figure = "power_mw"
 max = 4.09

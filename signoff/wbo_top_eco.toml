@@ -129,8 +129,9 @@ reason = "the read value is held in clk_link until the synchronized acknowledge 
 
 # below the 86.7 mW target: release 1.3's goal of 71.3 mW (of release 1.2's 64.14 mW at 941 ps, the limits' 24.0 mW
 # for the eight SRAMs stays and the other 40.14 mW scales by 941/800, with 0.04 mW for a synthesis margin that release
-# 1.4 drops), with the top's spares' 0.032 mW (the spare cells and the clock buffers that drive only spares, in the
-# per-instance power of release 1.4's layout) and 0.27 mW (0.4%) of the 1% allowed for the spread between layouts
+# 1.4 drops), with the top's spares' 0.035 mW (the spare cells and the clock buffers that drive only spares, in the
+# per-instance power of release 1.4's signed-off layout) and 0.265 mW (0.4%) of the 1% allowed for the spread between
+# layouts
 [[goal]]
 figure = "power_mw"
 max = 71.6
