@@ -448,15 +448,20 @@ class Results:
             self.item(name, False, f"cannot run ({problem})")
 
 
+# the floorplan's utilization counts the synthesized cells and the spare cells that placement adds (spare_*)
 def check_utilization(results, part, netlist, library):
     core = part.core_area()
     area, count = netlist_area(netlist, library)
-    floorplan = 100 * area / core
+    spares = [master for name, (master, _) in part.components.items()
+              if name.startswith("spare_") and library.is_cell(master)]
+    spare_area = sum(width * height for width, height in (library.master(master)["size"] for master in spares))
+    floorplan = 100 * (area + spare_area) / core
     placed = sum(width * height for width, height in (library.master(master)["size"] for master in part.cells()))
     final = 100 * placed / core
     results.item("partition utilization", abs(floorplan - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"floorplan {floorplan:.2f}% ({count} synthesized cells, flops as scan flops, {area:.1f} um2 "
-                 f"over a core of {core:.1f} um2), limit {UTILIZATION:.0f}% within {UTILIZATION_TOLERANCE:.0f} point; "
+                 f"floorplan {floorplan:.2f}% ({count} synthesized cells, flops as scan flops, {area:.1f} um2, and "
+                 f"{len(spares)} spare cells, {spare_area:.1f} um2, over a core of {core:.1f} um2), limit "
+                 f"{UTILIZATION:.0f}% within {UTILIZATION_TOLERANCE:.0f} point; "
                  f"final {final:.2f}% ({placed:.1f} um2 of routed cells, taps, fillers and decaps left out, not held)")
 
 

@@ -26,9 +26,17 @@ def test_good_layout_passes():
     for check in CHECKS:
         assert f"PASS {check}:" in run.stdout
     assert "floorplan 62.50%" in run.stdout
+    assert "and 0 spare cells" in run.stdout
     assert "between partitions 10.000, 10.000, 10.000 um, partition row to SRAM band 10.000 um" in run.stdout
     assert "2 of 10 standard cells" in run.stdout
     assert "2 landings on partition pins aside" in run.stdout
+
+
+# two spare inverters placed after the floorplan add 1.5 points to the good layout's 62.50%
+def test_spares_count_at_the_floorplan():
+    run = run_check(part="spares", part_report="part_level")
+    assert "FAIL partition utilization: floorplan 64.00%" in run.stdout
+    assert "and 2 spare cells, 0.1 um2" in run.stdout
 
 
 def test_bad_layout_fails_every_check():
