@@ -62,3 +62,8 @@ part-r14-c,5c53dfa+trial,wbo_part,detailed route from M2 + signoff --only drc ro
 eco-r14-a,1ffa55f,wbo_top_eco,metal-only change on the dev top (make eco-layout),25,,,,,,,,,0,85 nets changed; route 16 s with 0 violations; 22998 untouched nets and 149 clock nets unchanged
 top-r14-b,744edec,wbo_top,RTL to GDS (clean checkout),25,,,,,,,,,910,FAIL: route left 910 violations; the setup repair's finish at global route added 7944 buffers on nets into the partitions
 top-r14-c,262a399,wbo_top,route stage with the setup repair on failing paths alone,25,,,,,67.0,0,1.0,,0,flow figures; 311 hold buffers (466 in release 1.3)
+part-r14-d,4d99f02,wbo_part,RTL to GDS from an empty build folder + whole sign-off --record,25,,3874.1,54.86x112.32,62.66,93.1,0,6.2,0,0,SIGNOFF PASS; 4.0653 mW against the goal of 4.09; 392 hold buffers (81 on scan hops)
+top-r14-d,4d99f02,wbo_top,RTL to GDS from an empty build folder + whole sign-off --record,25,,1631.0,508.19x171.99,,63.0,0,3.5,0,0,SIGNOFF PASS; 71.094 mW against the goal of 71.6; 311 hold buffers (35 on scan hops)
+flat-r14,4d99f02,both,flat timing (make flat),25,,,,,65.1,0,3.5,,,FLAT PASS; pair skew 35.3 ps slow and 44.5 ps fast; insertion 378.9 ps clk_link 387.7 ps divided
+eco-r14-b,4d99f02,wbo_top_eco,metal-only change + whole sign-off --record,25,,1631.0,508.19x171.99,,63.2,0,3.5,0,0,FAIL: crossings only (the entry named the RTL register; the netlist holds the spare flop); frozen 12 of 12; 0 cells added/removed/resized/moved; 85 nets rerouted; faults 4 of 4; 71.095 mW
+eco-r14-c,9f1da56,wbo_top_eco,signoff --only crossings on the same layout,25,,,,,,,,,,crossings PASS with the spare flop named
