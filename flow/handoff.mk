@@ -23,6 +23,13 @@ handoff_after_wbo_part =
 handoff_after_wbo_top = $(HANDOFF)/wbo_part/work/views.done
 handoff_gds_wbo_part =
 handoff_gds_wbo_top = --empty fakeram7_64x256 --block wbo_part=$(HANDOFF)/wbo_part/wbo_part.gds
+# where each level's routed layout and its sign-off run stand; handoff-eco points the top at release 1.4.1's
+HANDOFF_FINAL_wbo_part = $(BUILD)/wbo_part/final
+HANDOFF_FINAL_wbo_top ?= $(BUILD)/wbo_top/final
+HANDOFF_SIGNOFF_wbo_part = $(BUILD)/signoff/wbo_part
+HANDOFF_SIGNOFF_wbo_top ?= $(BUILD)/signoff/wbo_top
+HANDOFF_STAGE_wbo_part =
+HANDOFF_STAGE_wbo_top ?=
 
 # $(call handoff_session,LEVEL,SCRIPT,LOG,SETTINGS): one session of the router on a level's hand-off folder
 handoff_session = HANDOFF_FOLDER=$(HANDOFF)/$(1) $(4) $(call pnr_run,$(2),$(3))
@@ -51,10 +58,11 @@ endef
 define handoff_level
 # the routed layout, copied while it holds still; the make rules of the layout flow are left alone
 $(HANDOFF)/$(1)/work/layout.inputs: FORCE
-	$$(call part_stamp,$(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).def,layout)
+	$$(call part_stamp,$$(addprefix $$(HANDOFF_FINAL_$(1))/$(1).,odb gds def),layout $$(HANDOFF_FINAL_$(1)))
 
 $(HANDOFF)/$(1)/work/layout.done: $(HANDOFF)/$(1)/work/layout.inputs
-	python3 scripts/handoff.py snapshot --build $(BUILD) --level $(1) --folder $(HANDOFF)/$(1)
+	python3 scripts/handoff.py snapshot --build $(BUILD) --level $(1) --folder $(HANDOFF)/$(1) \
+	  --final $$(HANDOFF_FINAL_$(1)) $$(if $$(HANDOFF_STAGE_$(1)),--stage '$$(HANDOFF_STAGE_$(1))')
 	touch $$@
 
 # abstract, netlists and a timing model per corner, each corner in a session of its own, from the functional
@@ -70,10 +78,10 @@ $(HANDOFF)/$(1)/work/views.done: $(HANDOFF)/$(1)/work/views.inputs
 
 # parasitics of each corner: sign-off's extraction where its last run judged this layout, else the router's
 $(HANDOFF)/$(1)/work/spef.inputs: $(HANDOFF)/$(1)/work/views.done FORCE
-	$$(call part_stamp,$(HANDOFF)/$(1)/work/views.inputs scripts/handoff.py $$(wildcard $(BUILD)/signoff/$(1)/report.json),spef)
+	$$(call part_stamp,$(HANDOFF)/$(1)/work/views.inputs scripts/handoff.py $$(wildcard $$(HANDOFF_SIGNOFF_$(1))/report.json),spef $$(HANDOFF_SIGNOFF_$(1)))
 
 $(HANDOFF)/$(1)/work/spef.done: $(HANDOFF)/$(1)/work/spef.inputs
-	python3 scripts/handoff.py spef --build $(BUILD) --level $(1) --folder $(HANDOFF)/$(1)
+	python3 scripts/handoff.py spef --build $(BUILD) --level $(1) --folder $(HANDOFF)/$(1) --signoff $$(HANDOFF_SIGNOFF_$(1))
 	touch $$@
 
 # each mode's constraints with the sign-off helper's answers written in, so that they stand alone
@@ -112,6 +120,14 @@ $(eval $(call handoff_level,wbo_top))
 $(HANDOFF)/done: $(HANDOFF)/wbo_part/work/readback.done $(HANDOFF)/wbo_top/work/readback.done FORCE
 	python3 scripts/handoff.py manifest --handoff $(HANDOFF) --levels wbo_part wbo_top --router "$(PNR_VERSION)" --period-ps $(LINK_PERIOD_PS)
 	touch $@
+
+# release 1.4.1's hand-off: the partition of release 1.4 and the changed top, with its sign-off run, in a folder of
+# its own
+.PHONY: handoff-eco
+handoff-eco:
+	$(MAKE) --no-print-directory handoff HANDOFF=$(BUILD)/handoff_eco HANDOFF_FINAL_wbo_top=$(BUILD)/wbo_top_eco/layout/final \
+	  HANDOFF_SIGNOFF_wbo_top=$(BUILD)/signoff/wbo_top_eco \
+	  HANDOFF_STAGE_wbo_top='flow/wbo_top_eco/metal_eco.tcl, route_changed.tcl and finish.tcl (eco-layout)'
 
 # the readbacks seen to fail on spoiled copies of the partition's views
 HANDOFF_SPOILED = 'block_slow:without a shape' 'block_fast:missing' 'spef_slow:have no parasitics' \

@@ -42,14 +42,14 @@ def module_ports(netlist, name):
     return ports, declarations
 
 
-def signoff_judged(build, level, layout_digest):
-    """The sign-off report of the level, if its last run judged this layout."""
-    report = build / 'signoff' / level / 'report.json'
+def signoff_judged(signoff, level, layout_digest):
+    """The report of the sign-off run in the folder signoff, if that run judged this layout of the level."""
+    report = signoff / 'report.json'
     if not report.exists():
         return None
     content = json.loads(report.read_text())
     for name, digest_seen in content.get('inputs', {}).items():
-        if name.endswith(f'{level}/final/{level}.def') and digest_seen == layout_digest:
+        if name.endswith(f'/{level}.def') and digest_seen == layout_digest:
             return content
     return None
 
@@ -60,9 +60,8 @@ def snapshot(args):
     folder = pathlib.Path(args.folder)
     work = folder / 'work'
     work.mkdir(parents=True, exist_ok=True)
-    sources = {'odb': build / args.level / 'final' / f'{args.level}.odb',
-               'gds': build / args.level / 'final' / f'{args.level}.gds',
-               'def': build / args.level / 'final' / f'{args.level}.def'}
+    final = pathlib.Path(args.final) if args.final else build / args.level / 'final'
+    sources = {'odb': final / f'{args.level}.odb', 'gds': final / f'{args.level}.gds', 'def': final / f'{args.level}.def'}
     targets = {'odb': folder / f'{args.level}.odb', 'gds': folder / f'{args.level}.gds',
                'def': work / f'{args.level}.def'}
     for kind, path in sources.items():
@@ -79,6 +78,8 @@ def snapshot(args):
         sys.exit(f'the layout of {args.level} changed while it was copied; run again once its flow has finished')
     record = {'level': args.level, 'sources': {kind: str(path) for kind, path in sources.items()},
               'sha256': after}
+    if args.stage:
+        record['made_by'] = {'odb': f'routed database, {args.stage}', 'gds': f'GDS of the routed level, {args.stage}'}
     (work / 'layout.json').write_text(json.dumps(record, indent=1) + '\n')
     print(f'{args.level}: layout {after["odb"][:12]} (odb), DEF {after["def"][:12]}')
 
@@ -88,11 +89,12 @@ def spef(args):
     build = pathlib.Path(args.build)
     folder = pathlib.Path(args.folder)
     layout = json.loads((folder / 'work' / 'layout.json').read_text())
-    report = signoff_judged(build, args.level, layout['sha256']['def'])
+    signoff = pathlib.Path(args.signoff) if args.signoff else build / 'signoff' / args.level
+    report = signoff_judged(signoff, args.level, layout['sha256']['def'])
     origins = {}
     for corner in CORNERS:
         router = folder / 'work' / f'{args.level}_{corner}.router.spef'
-        signed = build / 'signoff' / args.level / 'parasitics' / f'{SIGNOFF_CORNERS[corner]}.spef'
+        signed = signoff / 'parasitics' / f'{SIGNOFF_CORNERS[corner]}.spef'
         if report is not None and signed.exists():
             source, origin = signed, 'sign-off extraction'
         else:
@@ -101,7 +103,8 @@ def spef(args):
         origins[corner] = {'origin': origin, 'source': str(source)}
         print(f'{args.level} {corner}: {origin}, {source}')
     verdict = report.get('verdict') if report is not None else None
-    (folder / 'work' / 'spef.json').write_text(json.dumps({'signoff_judged': report is not None,
+    (folder / 'work' / 'spef.json').write_text(json.dumps({'signoff': str(signoff),
+                                                           'signoff_judged': report is not None,
                                                            'signoff_verdict': verdict,
                                                            'corners': origins}, indent=1) + '\n')
 
@@ -221,10 +224,10 @@ ESTIMATES = {
 }
 
 
-def made_by(level, name, spef_origins):
+def made_by(level, name, spef_origins, layout_made_by=None):
     stem = name[len(level):]
     if stem in ('.odb', '.gds'):
-        return MADE_BY[level][stem[1:]]
+        return (layout_made_by or MADE_BY[level])[stem[1:]]
     if stem == '.lef':
         return 'write_abstract_lef, flow/handoff/views.tcl (slow session)'
     if stem in ('.v', '.pwr.v'):
@@ -307,11 +310,12 @@ def manifest(args):
                     f'  database {layout["sources"]["odb"]} sha256 {layout["sha256"]["odb"]}',
                     f'  DEF      {layout["sources"]["def"]} sha256 {layout["sha256"]["def"]}',
                     f'  GDS      {layout["sources"]["gds"]} sha256 {layout["sha256"]["gds"]}',
-                    f'  sign-off: the last run under build/signoff/{level} {judged}{verdict}', '']
+                    f'  sign-off: the last run under {parasitics.get("signoff", f"build/signoff/{level}")} '
+                    f'{judged}{verdict}', '']
         for path in sorted(folder.iterdir()):
             if path.is_file():
                 rows.append((f'{level}/{path.name}', path.stat().st_size, digest(path),
-                             made_by(level, path.name, parasitics['corners']), tag,
+                             made_by(level, path.name, parasitics['corners'], layout.get('made_by')), tag,
                              estimate(level, path.name)))
         results, level_failures = read_results(folder)
         failures += level_failures
@@ -454,12 +458,15 @@ def main():
     command.add_argument('--build', required=True)
     command.add_argument('--level', required=True)
     command.add_argument('--folder', required=True)
+    command.add_argument('--final', help='the folder of the routed layout; default BUILD/LEVEL/final')
+    command.add_argument('--stage', help='the stage that made the layout, for the manifest; default the level flow')
     command.set_defaults(run=snapshot)
 
     command = commands.add_parser('spef', help='pick the parasitics of each corner')
     command.add_argument('--build', required=True)
     command.add_argument('--level', required=True)
     command.add_argument('--folder', required=True)
+    command.add_argument('--signoff', help='the sign-off run folder of the layout; default BUILD/signoff/LEVEL')
     command.set_defaults(run=spef)
 
     command = commands.add_parser('wrapper', help='a one-instance design around the block, from its netlist')
