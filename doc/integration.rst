@@ -443,8 +443,9 @@ Hand-off views
 
 ``make handoff`` collects the views below into ``build/handoff`` with a manifest of every file, the stage that
 made it and the commit, and reads each view back once in a session of its own (``READBACK.txt`` beside the
-manifest). The hand-off of release 1.2 was built from the released layouts, and its run record quotes the
-manifest.
+manifest). The hand-off of each release is built from its released layouts, and its run record quotes the
+manifest. ``make handoff-eco`` does the same for release 1.4.1 in ``build/handoff_eco``: release 1.4's partition
+and the changed top, whose parasitics come from release 1.4.1's own sign-off run.
 
 ===================== ===================================== ============================================
 view                  corners or modes                      note
