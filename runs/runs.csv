@@ -67,3 +67,8 @@ top-r14-d,4d99f02,wbo_top,RTL to GDS from an empty build folder + whole sign-off
 flat-r14,4d99f02,both,flat timing (make flat),25,,,,,65.1,0,3.5,,,FLAT PASS; pair skew 35.3 ps slow and 44.5 ps fast; insertion 378.9 ps clk_link 387.7 ps divided
 eco-r14-b,4d99f02,wbo_top_eco,metal-only change + whole sign-off --record,25,,1631.0,508.19x171.99,,63.2,0,3.5,0,0,FAIL: crossings only (the entry named the RTL register; the netlist holds the spare flop); frozen 12 of 12; 0 cells added/removed/resized/moved; 85 nets rerouted; faults 4 of 4; 71.095 mW
 eco-r14-c,9f1da56,wbo_top_eco,signoff --only crossings on the same layout,25,,,,,,,,,,crossings PASS with the spare flop named
+part-release-1.4,2e585b1,wbo_part,RTL to GDS from an empty build folder + whole sign-off --release,25,,3874.1,54.86x112.32,62.66,93.1,0,6.2,0,0,SIGNOFF PASS; 4.065 mW; DEF 6f73d6e49d82 as in the record run (release-1.4.rst)
+top-release-1.4,2e585b1,wbo_top,RTL to GDS from an empty build folder + whole sign-off --release,25,,1631.0,508.19x171.99,,63.0,0,3.5,0,0,SIGNOFF PASS; 71.09 mW; DEF 65e0097ddfa9 as in the record run (release-1.4.rst)
+flat-release-1.4,2e585b1,both,flat timing,25,,,,,65.1,0,3.5,,,FLAT PASS; pair skew 35.3 ps slow and 44.5 ps fast; insertion 378.9 ps clk_link 387.7 ps divided
+ci-1.4,2e585b1,both,CI in a fresh clone with an empty home folder,25,,,,,,,,,,13 of 13 steps passed in 717 s beside the release run's partition sign-off
+eco-release-1.4.1,2e585b1,wbo_top_eco,metal-only change on release 1.4's top + whole sign-off --release (second make call),25,,1631.0,508.19x171.99,,63.2,0,3.5,0,0,SIGNOFF PASS; frozen 12 of 12; 0 cells added/removed/resized/moved; 85 nets rerouted; masks M1-M7 V1-V6; faults 4 of 4 (release-1.4.1.rst)
