@@ -512,6 +512,7 @@ Checked on release 1.2's layouts at the new clocks before the change:
      - minor
      - Power recovery after the setup repair sizes cells off the critical paths down (4.043 mW).
      - the whole sign-off's power check of the partition
+
 Releases 1.4 and 1.4.1: spare cells and a metal-only change
 ===========================================================
 

@@ -408,7 +408,7 @@ keep ``link_rst_n`` low for at least 32 clk_link cycles and ``presetn`` for at l
 ``scan_en`` falls.
 
 Spare cells and metal-only changes
-=================================
+==================================
 
 From release 1.4 both levels hold spare clusters for changes after the base layers: the partition 8 clusters
 (290 cells, 1.1% of its standard cells), the top 50 clusters (961 cells, 6.7%), every standard cell within 27 um
