@@ -155,3 +155,8 @@ gate-level bench, the equivalence checks of sign-off, the mutants and the record
 power saved by the removed buffers is not measured. The top's clock check, the divider phase runs on the new
 netlists, the RTL proof and CI were not run. The table of runs, the README's figures and the path group
 document were not updated.
+
+On the layouts of release 1.4 (with the spare cells, the partition routed from M2 and the top's setup repair on
+failing paths alone; release run at commit 2e585b1), ``final/hold_buffers.rpt`` counts 392 hold buffers in the
+partition, 81 of them on scan hops, and 311 at the top, 35 on scan hops: against release 1.3's 1,343 (981) and
+466 (188).
