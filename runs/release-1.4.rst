@@ -202,6 +202,8 @@ CI
 
 The test command ran in a fresh clone of commit 2e585b1 with an empty home folder (``.ci/run``), beside the
 release run's partition sign-off: 13 of 13 steps passed in 717 s (unit tests 9 s, then the three chains in 708 s).
+It ran again in a fresh clone of commit 2404fbf, which adds the hand-off of release 1.4.1 and the records, with
+the machine otherwise idle: 13 of 13 in 606 s.
 A first try of that run with the whole environment cleared, not only the home folder, failed its unit tests,
 since the kit's path (``FLOW_HOME``) was unset; CI keeps the machine's environment and empties the home folder.
 
