@@ -17,10 +17,11 @@ save_stage $build/route 1_global
 # for sharper edges than any limit asks for (some 8,000 buffers)
 global_route -start_incremental
 estimate_parasitics -global_routing
-# -few_cells: the repair's finish otherwise sizes all cells together, on paths that met too, and with this
-# partition's views it added some 8,000 buffers on nets into the partitions and ended 50 to 76 ps short; changing
-# the cells of failing paths alone ended at +16.8 ps on the same placement
-repair_timing -setup -setup_margin 5 -few_cells
+# on failing paths alone: the repair's finish otherwise sizes all cells together, on paths that met too, and with
+# the partition routed from M2 it added some 8,000 buffers on nets into the partitions and ended 50 to 76 ps
+# short; changing the cells of failing paths alone ended at +16.8 ps on the same placement
+source tools/pnr_repair.tcl
+repair_timing -setup -setup_margin 5 {*}$pnr_setup_repair_failing_only
 unset_case_analysis [get_ports scan_en]
 report_hold_classes fast 15 $build/route/hold_classes_fast.rpt
 report_hold_classes slow 15 $build/route/hold_classes_slow.rpt

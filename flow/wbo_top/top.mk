@@ -1,7 +1,7 @@
 TOP_BUILD = $(BUILD)/wbo_top
 
 TOP_RTL = rtl/wbo_pkg.sv rtl/wbo_sync.sv rtl/wbo_clock_gate.sv rtl/wbo_line_ram.sv $(sort $(wildcard rtl/wbo_top_*.sv)) rtl/wbo_top.sv
-TOP_SCRIPTS = $(wildcard flow/lib/*.tcl) flow/wbo_top/setup.tcl flow/wbo_top/lib_extra.tcl tools/pnr_tree.tcl
+TOP_SCRIPTS = $(wildcard flow/lib/*.tcl) flow/wbo_top/setup.tcl flow/wbo_top/lib_extra.tcl tools/pnr_tree.tcl tools/pnr_repair.tcl
 
 # partition views from the partition flow; PART_VIEWS=folder takes another set
 PART_VIEWS ?= $(BUILD)/wbo_part/views
