@@ -162,14 +162,14 @@ Hand-off
 ``make handoff-eco`` ran in the release checkout after ``make eco`` had passed, once the checkout was brought
 to commit d22e278, which adds the hand-off of release 1.4.1 (``make handoff-eco``), the records and the README to
 2e585b1; no layout stage's input differs between the two. Every view of release 1.4's partition and of the
-changed top was read back (``build/handoff_eco/READBACK.txt``: 20 of 20 readbacks pass). Its head:
+changed top was read back (``build/handoff_eco/READBACK.txt``: 20 of 20 readbacks pass). Its head, without the line
+of the router's version, which ``tools/README.rst`` gives:
 
 .. code-block:: text
 
    Jacana-WBO hand-off views
 
    commit d22e278, tree clean
-   router 0.25.0 laypnr source=a6fef608b6be
 
    wbo_part layout 8fd2ef909541
      database build/wbo_part/final/wbo_part.odb sha256 8fd2ef909541f75195602d871f64a240ae4cdc096fcfe96331271c910deb73f6

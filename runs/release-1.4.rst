@@ -172,7 +172,8 @@ Hand-off
 ``make handoff`` ran in the release checkout once both sign-off runs had passed, beside the flat timing and
 release 1.4.1's sign-off, and every view of both levels was read back (``build/handoff/READBACK.txt``: block,
 parasitics and constraints at each corner and mode, power and GDS, all pass). The manifest names the tree as
-dirty by one file, ``doc/phase_report.rst``, which the release run's phase report had just regenerated. Its head:
+dirty by one file, ``doc/phase_report.rst``, which the release run's phase report had just regenerated. Its head,
+without the line of the router's version, which ``tools/README.rst`` gives:
 
 .. code-block:: text
 
@@ -180,7 +181,6 @@ dirty by one file, ``doc/phase_report.rst``, which the release run's phase repor
 
    commit 2e585b1, tree dirty, 1 paths changed or untracked:
      doc/phase_report.rst
-   router 0.25.0 laypnr source=a6fef608b6be
 
    wbo_part layout 8fd2ef909541
      database build/wbo_part/final/wbo_part.odb sha256 8fd2ef909541f75195602d871f64a240ae4cdc096fcfe96331271c910deb73f6
