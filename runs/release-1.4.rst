@@ -46,7 +46,9 @@ and the spare inventory, the spare map, the scan shift simulation, the divider p
 four-state check and the RTL proof against release 1.3 with its bad case. Every step passed (14 of 14). The
 layouts have the same DEF hashes as those of the record runs at commit 4d99f02 (partition 6f73d6e49d82, top
 65e0097ddfa9), and the record check found every figure within its tolerance. Later commits change the README,
-the records, the regenerated reports and the hand-off of release 1.4.1 (``make handoff-eco``).
+the records, the regenerated reports and the hand-off of release 1.4.1 (``make handoff-eco``), and commit 8204fc7
+moves the top route stage's repair option into ``tools/``; the top rebuilt from the RTL with it has the same DEF
+hash, 65e0097ddfa9.
 
 Partition, ``wbo_part`` (873 s at 10 jobs):
 
