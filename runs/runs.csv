@@ -74,3 +74,4 @@ ci-1.4,2e585b1,both,CI in a fresh clone with an empty home folder,25,,,,,,,,,,13
 eco-release-1.4.1,2e585b1,wbo_top_eco,metal-only change on release 1.4's top + whole sign-off --release (second make call),25,,1631.0,508.19x171.99,,63.2,0,3.5,0,0,SIGNOFF PASS; frozen 12 of 12; 0 cells added/removed/resized/moved; 85 nets rerouted; masks M1-M7 V1-V6; faults 4 of 4 (release-1.4.1.rst)
 ci-1.4.1,2404fbf,both,CI in a fresh clone with an empty home folder,25,,,,,,,,,,13 of 13 steps passed in 606 s
 top-r14-e,8204fc7,wbo_top,RTL to GDS in the record checkout with the repair option from tools/,25,,,,,,,,,0,same top DEF as the release (65e0097ddfa9)
+ci-1.4.1-b,4c78fbe,both,CI in a fresh clone with an empty home folder,25,,,,,,,,,,13 of 13 steps passed in 597 s
