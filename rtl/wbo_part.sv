@@ -1,7 +1,7 @@
 module wbo_part
   import wbo_pkg::*;
 #(
-  parameter int ENTRIES = 25
+  parameter int ENTRIES = ENTRIES_DEFAULT
 ) (
   input  logic                clk_link,
   input  logic                rst_n,

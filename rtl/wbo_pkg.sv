@@ -1,3 +1,10 @@
+// The table's depth: 25 entries in the base configuration, and the value of the define WBO_ENTRIES where a
+// configuration's design description sets it (32 in the derivative). The command ID stays {partition, entry[4:0]},
+// so the depth may not pass 32.
+`ifndef WBO_ENTRIES
+`define WBO_ENTRIES 25
+`endif
+
 package wbo_pkg;
 
   // sizes
@@ -8,6 +15,7 @@ package wbo_pkg;
   localparam int UQID_W = 12;
   localparam int CQID_W = 8;
   localparam int ENTRY_W = 5;
+  localparam int ENTRIES_DEFAULT = `WBO_ENTRIES;
   localparam int PARTS = 8;
   localparam int PART_W = 3;
   localparam int SCAN_PART = 4;

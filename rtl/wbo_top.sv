@@ -155,6 +155,7 @@ module wbo_top
   logic [2:0]          read_sel;
   logic                read_ack;
   logic [31:0]         read_data;
+  logic                error_any;
   logic                unused_inputs;
 
   // resets and phase
@@ -698,7 +699,8 @@ module wbo_top
     .read_req        (read_req),
     .read_sel        (read_sel),
     .read_ack        (read_ack),
-    .read_data       (read_data)
+    .read_data       (read_data),
+    .error_any       (error_any)
   );
 
   // apb registers
@@ -718,7 +720,8 @@ module wbo_top
     .read_req    (read_req),
     .read_sel    (read_sel),
     .read_ack    (read_ack),
-    .read_data   (read_data)
+    .read_data   (read_data),
+    .error_any   (error_any)
   );
 
   // static configuration into clk_link

@@ -21,15 +21,19 @@ module wbo_top_apb
   output logic             read_req,
   output logic [2:0]       read_sel,
   input  logic             read_ack,
-  input  logic [31:0]      read_data
+  input  logic [31:0]      read_data,
+  input  logic             error_any
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5742_4F01;
+  localparam logic [31:0] ID_VALUE = 32'h5742_4F03;
+  // the table's depth of this configuration, for firmware and test to tell the configurations apart
+  localparam logic [31:0] PARAMS_VALUE = 32'(6'(ENTRIES_DEFAULT));
 
   // word addresses
   localparam logic [9:0] ADDR_ID = 10'h000;
   localparam logic [9:0] ADDR_CONFIG = 10'h001;
   localparam logic [9:0] ADDR_STATUS = 10'h002;
+  localparam logic [9:0] ADDR_PARAMS = 10'h003;
   localparam logic [9:0] ADDR_REQ_COUNT = 10'h004;
   localparam logic [9:0] ADDR_CREDITS = 10'h008;
 
@@ -40,6 +44,7 @@ module wbo_top_apb
   logic             link_rst_sync_n;
   logic             link_in_reset;
   logic             ack_sync;
+  logic             error_any_sync;
   logic [PARTS-1:0] config_q;
   logic             pready_q;
   logic             pslverr_q;
@@ -72,6 +77,15 @@ module wbo_top_apb
     .clk (pclk),
     .d   (read_ack),
     .q   (ack_sync)
+  );
+
+  wbo_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_error_sync (
+    .clk (pclk),
+    .d   (error_any),
+    .q   (error_any_sync)
   );
 
   assign link_in_reset = !link_rst_sync_n;
@@ -116,8 +130,14 @@ module wbo_top_apb
             prdata_q <= apb_pwrite ? 32'd0 : 32'(config_q);
             pslverr_q <= 1'b0;
           end
+          // The link reset can reach link_in_reset while error_any_sync still holds the OR from before it,
+          // so bit 1 is masked while bit 0 reads 1.
           ADDR_STATUS: begin
-            prdata_q <= apb_pwrite ? 32'd0 : 32'(link_in_reset);
+            prdata_q <= apb_pwrite ? 32'd0 : {30'd0, error_any_sync && !link_in_reset, link_in_reset};
+            pslverr_q <= apb_pwrite;
+          end
+          ADDR_PARAMS: begin
+            prdata_q <= apb_pwrite ? 32'd0 : PARAMS_VALUE;
             pslverr_q <= apb_pwrite;
           end
           default: begin

@@ -22,7 +22,10 @@ module wbo_top_status
   input  logic             read_req,
   input  logic [2:0]       read_sel,
   output logic             read_ack,
-  output logic [31:0]      read_data
+  output logic [31:0]      read_data,
+
+  // any error bit set, for STATUS[1]
+  output logic             error_any
 );
 
   localparam logic [2:0] SEL_REQ_COUNT = 3'd0;
@@ -40,6 +43,7 @@ module wbo_top_status
   logic [7:0]  unexpected_parts_q;
   logic [7:0]  multi_hit_parts_q;
   logic [31:0] error_word;
+  logic        error_any_q;
   logic [31:0] selected;
   logic        req_sync;
   logic        req_seen_q;
@@ -85,6 +89,17 @@ module wbo_top_status
   end
 
   assign error_word = {go_err_parts, multi_hit_parts_q, unexpected_parts_q, 4'd0, |go_err_parts, unexpected_q, bad_opcode_q, multi_hit_q};
+
+  // registered ahead of its synchronizer into pclk
+  always_ff @(posedge clk_link) begin
+    if (!rst_n) begin
+      error_any_q <= 1'b0;
+    end else begin
+      error_any_q <= |error_word;
+    end
+  end
+
+  assign error_any = error_any_q;
 
   always_comb begin
     case (read_sel)
