@@ -11,7 +11,7 @@ EQUIV_LIBS = $(EQUIV_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(EQUIV_NLDM)/
 
 # the checker refuses paths through links and inputs in its own folder, so it runs in the real folder on in/
 equiv_run = rm -rf $(5) && mkdir -p $(5)/in && \
-  gatesyn ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+  gatesyn ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix -D ,$(RTL_DEFINES)) --remove-port scan_out \
     --findings $(5)/in/findings.txt -o $(5)/in/ref.v $(2) > $(5)/ref.log 2>&1 && \
   python3 tools/drop_ports.py $(3) $(5)/in/net.v --top $(1) --port scan_out && \
   cp -r $(4) $(5)/in/stages && \

@@ -1,5 +1,9 @@
-# the reference of the RTL proof: release 1.3
-RELEASE_1_3_RTL = b7cb28d
+# the reference of the RTL proof: release 1.4.1, that is release 1.4's RTL with release 1.4.1's patch, and one more
+# patch with exactly release 1.5's register changes (ID and PARAMS)
+RELEASE_1_4_1 = 2e585b1
+RELEASE_1_4_1_PATCH = eco/status_rtl.patch
+RTL_EQUIV_REGISTERS_PATCH = tests/cases/rtl_equiv_id_params.patch
+RTL_EQUIV_PARAMS_WRONG = tests/cases/params_short.patch
 RTL_EQUIV = $(BUILD)/rtl_equiv
 RTL_EQUIV_REFERENCE = $(RTL_EQUIV)/reference
 RTL_EQUIV_MODEL = tb/macros/fakeram7_64x256.sv
@@ -45,13 +49,16 @@ rtl_equiv_box = awk '/^module /{print "(* blackbox *)"; keep=1} keep{print} keep
 
 rtl-equiv: rtl-equiv-part rtl-equiv-top
 
-# reference sources
+# reference sources; the proof is of the base, whose defines are none
 rtl-equiv-reference:
+	@test -z "$(RTL_DEFINES)" || { echo "the RTL proof is of the base configuration"; false; }
 	rm -rf $(RTL_EQUIV_REFERENCE)
 	for file in $(sort $(PART_RTL) $(TOP_RTL) $(RTL_EQUIV_MODEL)); do \
 	  mkdir -p $(RTL_EQUIV_REFERENCE)/$$(dirname $$file) && \
-	  git show $(RELEASE_1_3_RTL):$$file > $(RTL_EQUIV_REFERENCE)/$$file || exit 1; \
+	  git show $(RELEASE_1_4_1):$$file > $(RTL_EQUIV_REFERENCE)/$$file || exit 1; \
 	done
+	git show $(RELEASE_1_4_1):$(RELEASE_1_4_1_PATCH) | patch --batch --fuzz=0 -s -p1 -d $(RTL_EQUIV_REFERENCE)
+	patch --batch --fuzz=0 -s -p1 -d $(RTL_EQUIV_REFERENCE) < $(RTL_EQUIV_REGISTERS_PATCH)
 
 # partition, all of its RTL
 rtl-equiv-part: rtl-equiv-reference
@@ -76,9 +83,24 @@ rtl-equiv-top: rtl-equiv-reference
 RTL_EQUIV_WRONG = $(RTL_EQUIV)/wrong_enable
 RTL_EQUIV_WRONG_COUNTER = $(RTL_EQUIV)/wrong_counter
 
-rtl-equiv-bad: rtl-equiv-bad-part rtl-equiv-bad-top
+rtl-equiv-bad: rtl-equiv-bad-part rtl-equiv-bad-top rtl-equiv-bad-params
 
-.PHONY: rtl-equiv-bad-part rtl-equiv-bad-top
+# PARAMS one entry short in a copy of the top's RTL has to end with a difference in the paired proof
+RTL_EQUIV_WRONG_PARAMS = $(RTL_EQUIV)/wrong_params
+
+.PHONY: rtl-equiv-bad-part rtl-equiv-bad-top rtl-equiv-bad-params
+rtl-equiv-bad-params: rtl-equiv-reference
+	rm -rf $(RTL_EQUIV_WRONG_PARAMS)
+	mkdir -p $(RTL_EQUIV_WRONG_PARAMS)/rtl $(RTL_EQUIV)/boxes
+	cp $(TOP_RTL) $(RTL_EQUIV_WRONG_PARAMS)/rtl/
+	patch --batch --fuzz=0 -s -p1 -d $(RTL_EQUIV_WRONG_PARAMS) < $(RTL_EQUIV_PARAMS_WRONG)
+	$(call rtl_equiv_box,$(RTL_EQUIV_REFERENCE)/rtl/wbo_part.sv,$(RTL_EQUIV)/boxes/reference.sv)
+	$(call rtl_equiv_box,rtl/wbo_part.sv,$(RTL_EQUIV)/boxes/rtl.sv)
+	$(call rtl_equiv_prepare,wbo_top,$(addprefix $(RTL_EQUIV_REFERENCE)/,$(TOP_RTL) $(RTL_EQUIV_MODEL)) $(RTL_EQUIV)/boxes/reference.sv,$(addprefix $(RTL_EQUIV_WRONG_PARAMS)/,$(TOP_RTL)) $(RTL_EQUIV_MODEL) $(RTL_EQUIV)/boxes/rtl.sv,$(RTL_EQUIV)/wbo_top_wrong_params,clk_link pclk)
+	$(call rtl_equiv_gates,$(RTL_EQUIV)/wbo_top_wrong_params)
+	cd $$(realpath $(RTL_EQUIV)/wbo_top_wrong_params) && { eqcheck --config enables.yaml > enables.run.log 2>&1; \
+	  status=$$?; tail -2 enables.run.log; test $$status != 0; }
+	grep -qs 'Found difference' $(RTL_EQUIV)/wbo_top_wrong_params/enables.run.log
 rtl-equiv-bad-top: rtl-equiv-reference
 	rm -rf $(RTL_EQUIV_WRONG_COUNTER)
 	mkdir -p $(RTL_EQUIV_WRONG_COUNTER)/rtl $(RTL_EQUIV)/boxes

@@ -6,6 +6,12 @@ SIM_PERIOD_NS ?= $(shell awk 'BEGIN { p = "$(LINK_PERIOD_PS)"; if (p == "") exit
 
 SIM_RTL = rtl/wbo_pkg.sv $(filter-out rtl/wbo_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard tb/macros/*.sv))
 SIM_BENCH = tb/wbo_tb.sv
+# the configuration's defines (RTL_DEFINES, NAME=VALUE each) for both simulators; the binaries depend on a file that
+# holds them and is rewritten only when they change
+SIM_DEFINES = $(addprefix +define+,$(RTL_DEFINES))
+SIM_DEFINES_FILE = $(SIM_DIR)/defines.txt
+$(SIM_DEFINES_FILE): FORCE
+	@mkdir -p $(@D); tmp=$@.new.$$$$; echo '$(RTL_DEFINES)' > $$tmp; if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 
 # one run per entry; commas separate the plusargs of a run. The last one repeats seed 2 from the random
 # register start (Verilator start 6) that once led the bench to the wrong line of a snooped address.
@@ -15,9 +21,9 @@ BENCH_RUNS = test=workload test=stream2 test=latency test=conflicts test=respons
 
 VERILATOR_BIN = $(SIM_DIR)/verilator/wbo_tb
 
-$(VERILATOR_BIN): $(SIM_RTL) $(SIM_BENCH) tools/sim.mk
+$(VERILATOR_BIN): $(SIM_RTL) $(SIM_BENCH) tools/sim.mk $(SIM_DEFINES_FILE)
 	mkdir -p $(SIM_DIR)/verilator
-	verilator --binary --timing -Wno-fatal --top-module wbo_tb --build-jobs $(SIM_THREADS) \
+	verilator --binary --timing -Wno-fatal --top-module wbo_tb --build-jobs $(SIM_THREADS) $(SIM_DEFINES) \
 	  -Mdir $(SIM_DIR)/verilator/obj -o ../wbo_tb $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/verilator/build.log 2>&1 \
 	  || { grep -m 20 '%Error' $(SIM_DIR)/verilator/build.log; false; }
 
@@ -43,9 +49,9 @@ PART_SIM_RTL = rtl/wbo_pkg.sv rtl/wbo_sync.sv rtl/wbo_clock_gate.sv $(sort $(wil
 PART_BENCH_RUNS = seed=1 seed=2
 PART_VERILATOR_BIN = $(SIM_DIR)/part_verilator/wbo_part_tb
 
-$(PART_VERILATOR_BIN): $(PART_SIM_RTL) tb/wbo_part_tb.sv tools/sim.mk
+$(PART_VERILATOR_BIN): $(PART_SIM_RTL) tb/wbo_part_tb.sv tools/sim.mk $(SIM_DEFINES_FILE)
 	mkdir -p $(SIM_DIR)/part_verilator
-	verilator --binary --timing -Wno-fatal --top-module wbo_part_tb --build-jobs $(SIM_THREADS) \
+	verilator --binary --timing -Wno-fatal --top-module wbo_part_tb --build-jobs $(SIM_THREADS) $(SIM_DEFINES) \
 	  -Mdir $(SIM_DIR)/part_verilator/obj -o ../wbo_part_tb $(PART_SIM_RTL) tb/wbo_part_tb.sv \
 	  > $(SIM_DIR)/part_verilator/build.log 2>&1 || { grep -m 20 '%Error' $(SIM_DIR)/part_verilator/build.log; false; }
 
@@ -80,7 +86,7 @@ model-check: $(VERILATOR_BIN)
 	if [ -n "$$failed" ]; then echo "failed:$$failed (traces in $(SIM_DIR)/model-check)"; false; fi
 
 # the bench has no hierarchical access, so registers start at 0 and the phase reference with them
-POPPY_BENCH_FLAGS = --threads 1 --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/poppy/cache --x-initial 0
+POPPY_BENCH_FLAGS = --threads 1 --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/poppy/cache --x-initial 0 $(SIM_DEFINES)
 
 # Verilator's start options mean nothing to Poppy, so that run is left out
 POPPY_BENCH_RUNS = $(filter-out %verilator+rand+reset+2,$(BENCH_RUNS))
@@ -115,7 +121,7 @@ phase_loop = mkdir -p $(1) && rm -f $(1)/*.log; failed=""; \
     args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(SIM_PERIOD_NS) $(PHASE_EXTRA)"; \
     seed=$$(echo $$run | sed 's/.*seed=//'); \
     case $$run in four=*) mode="";; *) mode="--two-state=random:$$seed --two-state-module wbo_top";; esac; \
-    poppy sim --threads 1 --build-threads $(SIM_THREADS) --cache $(1)/cache $(4) $$mode --top phase_tb --seed $$seed \
+    poppy sim --threads 1 --build-threads $(SIM_THREADS) --cache $(1)/cache $(SIM_DEFINES) $(4) $$mode --top phase_tb --seed $$seed \
       $(3) tb/phase_tb.sv $$args > $(1)/$$run.log 2>&1; rc=$$?; \
     echo "EXIT CODE $$rc" >> $(1)/$$run.log; \
     summary=$$(grep '^PHASE SUMMARY ' $(1)/$$run.log); \
@@ -132,7 +138,7 @@ phase:
 # four-state, with the phase reference deposited: no control output may be unknown once the resets end
 xcheck:
 	@mkdir -p $(SIM_DIR)/xcheck
-	poppy sim --threads 1 --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/xcheck/cache --top phase_tb --seed 1 \
+	poppy sim --threads 1 --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/xcheck/cache $(SIM_DEFINES) --top phase_tb --seed 1 \
 	  $(SIM_RTL) tb/phase_tb.sv +xcheck +four +seed=1 +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/xcheck/xcheck.log 2>&1 || { tail -20 $(SIM_DIR)/xcheck/xcheck.log; false; }
 	@grep -v '^poppy: ' $(SIM_DIR)/xcheck/xcheck.log | tail -n 1 | grep -qx 'XCHECK PASS' || { tail -20 $(SIM_DIR)/xcheck/xcheck.log; false; }
 	@echo "xcheck pass"
@@ -194,7 +200,7 @@ phase-gates: $(SCAN_MODELS)
 	@$(call phase_loop,$(PHASE_DIR)/gates,$(PHASE_GATE_RUNS),$(PHASE_GATE_FILES),-nospecify +define+GATES)
 
 # both sets of runs, then the report from their logs; a failed or missing run fails the target after the report is written
-PHASE_REPORT ?= doc/phase_report.rst
+PHASE_REPORT ?= doc/phase_report$(DOC_SUFFIX).rst
 
 phase-report:
 	@status=0; $(MAKE) --no-print-directory phase || status=1; $(MAKE) --no-print-directory phase-gates || status=1; \
@@ -224,7 +230,7 @@ bench-gates: $(SCAN_MODELS)
 	for run in $(GATE_RUNS); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
 	  start=$$(date +%s.%N); \
-	  poppy sim --threads 1 --build-threads $(SIM_THREADS) --cache $(GATE_DIR)/cache --two-state=random:1 --two-state-module wbo_top -nospecify \
+	  poppy sim --threads 1 --build-threads $(SIM_THREADS) --cache $(GATE_DIR)/cache $(SIM_DEFINES) --two-state=random:1 --two-state-module wbo_top -nospecify \
 	    --top wbo_tb --seed 1 $(SCAN_MODELS) rtl/wbo_pkg.sv tb/macros/fakeram7_64x256.sv $(GATE_NETLISTS) $(SIM_BENCH) \
 	    $$args +period_ns=$(SIM_PERIOD_NS) > $(GATE_DIR)/logs/$$run.log 2>&1; rc=$$?; \
 	  end=$$(date +%s.%N); \

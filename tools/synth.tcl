@@ -23,8 +23,12 @@ source $kit/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDF* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 set_tie_cells -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H}
 
-# sources
-read_rtl -top $top $::env(SYNTH_RTL)
+# sources, with the configuration's defines (NAME=VALUE each)
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) { lappend defines -define $define }
+}
+read_rtl -top $top {*}$defines $::env(SYNTH_RTL)
 
 # registers as written
 set_register_policy keep
