@@ -3,14 +3,15 @@ FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
 LEVEL_SESSIONS = $(foreach level,wbo_part wbo_top,$(foreach mode,func shift,$(level)_$(mode)_slow $(level)_$(mode)_fast))
 FLAT_VIEWS = $(BUILD)/wbo_part/views
 FLAT_TOP_FLAGS ?=
-PATH_GROUPS ?= doc/path_groups.rst
+PATH_GROUPS ?= doc/path_groups$(DOC_SUFFIX).rst
 PATH_GROUPS_FLAGS ?=
 
 .PHONY: flat flat-inputs flat-timing flat-bad speed-grade flat-slower
 
 # each level's netlist and parasitics, sign-off's where it judged the current layout
 flat-inputs:
-	python3 scripts/flat_inputs.py --build $(BUILD) --out $(FLAT) --threads $(THREADS) $(FLAT_TOP_FLAGS)
+	python3 scripts/flat_inputs.py --build $(BUILD) --out $(FLAT) --threads $(THREADS) --part-name $(PART_SO) --top-name $(TOP_SO) \
+	  $(FLAT_TOP_FLAGS)
 
 # one timing session per mode and corner of the flat design, then of each level alone for its exceptions, up to
 # THREADS at a time

@@ -23,11 +23,11 @@ handoff_after_wbo_part =
 handoff_after_wbo_top = $(HANDOFF)/wbo_part/work/views.done
 handoff_gds_wbo_part =
 handoff_gds_wbo_top = --empty fakeram7_64x256 --block wbo_part=$(HANDOFF)/wbo_part/wbo_part.gds
-# where each level's routed layout and its sign-off run stand; handoff-eco points the top at release 1.4.1's
+# where each level's routed layout and its sign-off run stand; a layout of a later stage can take the top's place
 HANDOFF_FINAL_wbo_part = $(BUILD)/wbo_part/final
 HANDOFF_FINAL_wbo_top ?= $(BUILD)/wbo_top/final
-HANDOFF_SIGNOFF_wbo_part = $(BUILD)/signoff/wbo_part
-HANDOFF_SIGNOFF_wbo_top ?= $(BUILD)/signoff/wbo_top
+HANDOFF_SIGNOFF_wbo_part = $(BUILD)/signoff/$(PART_SO)
+HANDOFF_SIGNOFF_wbo_top ?= $(BUILD)/signoff/$(TOP_SO)
 HANDOFF_STAGE_wbo_part =
 HANDOFF_STAGE_wbo_top ?=
 
@@ -120,14 +120,6 @@ $(eval $(call handoff_level,wbo_top))
 $(HANDOFF)/done: $(HANDOFF)/wbo_part/work/readback.done $(HANDOFF)/wbo_top/work/readback.done FORCE
 	python3 scripts/handoff.py manifest --handoff $(HANDOFF) --levels wbo_part wbo_top --router "$(PNR_VERSION)" --period-ps $(LINK_PERIOD_PS)
 	touch $@
-
-# release 1.4.1's hand-off: the partition of release 1.4 and the changed top, with its sign-off run, in a folder of
-# its own
-.PHONY: handoff-eco
-handoff-eco:
-	$(MAKE) --no-print-directory handoff HANDOFF=$(BUILD)/handoff_eco HANDOFF_FINAL_wbo_top=$(BUILD)/wbo_top_eco/layout/final \
-	  HANDOFF_SIGNOFF_wbo_top=$(BUILD)/signoff/wbo_top_eco \
-	  HANDOFF_STAGE_wbo_top='flow/wbo_top_eco/metal_eco.tcl, route_changed.tcl and finish.tcl (eco-layout)'
 
 # the readbacks seen to fail on spoiled copies of the partition's views
 HANDOFF_SPOILED = 'block_slow:without a shape' 'block_fast:missing' 'spef_slow:have no parasitics' \

@@ -22,7 +22,7 @@ TOP_DOMAINS = --clock clk_link=clk_link --clock pclk=pclk --macro-mw fakeram7_64
 
 power-breakdown:
 	mkdir -p $(POWER_DIR)
-	python3 scripts/power_breakdown.py $(BUILD)/signoff/wbo_part $(PART_DOMAINS) \
+	python3 scripts/power_breakdown.py $(BUILD)/signoff/$(PART_SO) $(PART_DOMAINS) \
 	  --out $(POWER_DIR)/wbo_part.json --rst $(POWER_DIR)/wbo_part.rst > $(POWER_DIR)/wbo_part.txt
-	python3 scripts/power_breakdown.py $(BUILD)/signoff/wbo_top $(TOP_DOMAINS) \
+	python3 scripts/power_breakdown.py $(BUILD)/signoff/$(TOP_SO) $(TOP_DOMAINS) \
 	  --out $(POWER_DIR)/wbo_top.json --rst $(POWER_DIR)/wbo_top.rst > $(POWER_DIR)/wbo_top.txt

@@ -22,7 +22,7 @@ def judged(build, signoff, layout):
     if not report.exists():
         return False
     inputs = json.loads(report.read_text()).get('inputs', {})
-    return inputs.get(f'build/{layout.relative_to(build).as_posix()}') == digest(layout)
+    return inputs.get(layout.as_posix()) == digest(layout)
 
 
 def main():
@@ -30,19 +30,21 @@ def main():
     parser.add_argument('--build', default='build')
     parser.add_argument('--out', required=True)
     parser.add_argument('--threads', default='4')
+    parser.add_argument('--part-name', default='wbo_part', help='sign-off name of the partition')
+    parser.add_argument('--top-name', default='wbo_top', help='sign-off name of the top')
     parser.add_argument('--top-def', help='default: BUILD/wbo_top/final/wbo_top.def')
-    parser.add_argument('--top-config', default='signoff/wbo_top.toml')
-    parser.add_argument('--top-signoff', help='default: BUILD/signoff/wbo_top')
+    parser.add_argument('--top-config', help='default: signoff/TOP_NAME.toml')
+    parser.add_argument('--top-signoff', help='default: BUILD/signoff/TOP_NAME')
     args = parser.parse_args()
     build = pathlib.Path(args.build)
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
-    levels = {'wbo_part': (build / 'wbo_part' / 'final' / 'wbo_part.def', 'signoff/wbo_part.toml',
-                           build / 'signoff' / 'wbo_part'),
+    levels = {'wbo_part': (build / 'wbo_part' / 'final' / 'wbo_part.def', f'signoff/{args.part_name}.toml',
+                           build / 'signoff' / args.part_name),
               'wbo_top': (pathlib.Path(args.top_def) if args.top_def else build / 'wbo_top' / 'final' / 'wbo_top.def',
-                          args.top_config,
-                          pathlib.Path(args.top_signoff) if args.top_signoff else build / 'signoff' / 'wbo_top')}
+                          args.top_config or f'signoff/{args.top_name}.toml',
+                          pathlib.Path(args.top_signoff) if args.top_signoff else build / 'signoff' / args.top_name)}
     earlier = json.loads((out / 'inputs.json').read_text()) if (out / 'inputs.json').exists() else {}
     picked = {}
     for level, (layout, config, signoff) in levels.items():

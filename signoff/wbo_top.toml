@@ -76,6 +76,11 @@ from = ["u_apb.config_q", "u_apb.req_q", "u_status.ack_q"]
 reason = "static configuration bits, and the request and acknowledge of the status read handshake, each through a two-stage synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_status.error_any_q"]
+reason = "the OR of the ERROR bits, registered in clk_link and taken into pclk by a two-stage synchronizer for STATUS[1]. It rises once and falls only with the link reset, so a sample one pclk cycle late does no harm"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_reset.pipe_q"]
 reason = "the link-domain reset is synchronized into pclk, where it ends link-domain reads with an error"
@@ -100,3 +105,24 @@ reason = "the read value is held in clk_link until the synchronized acknowledge 
 [[goal]]
 figure = "power_mw"
 max = 71.6
+
+# wrong versions of STATUS[1], ID and PARAMS that the bench must catch
+[[fault]]
+patch = "tests/cases/status_one_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_not_masked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_or_no_bad_opcode.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/id_old_revision.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/params_short.patch"
+fails = "bench"

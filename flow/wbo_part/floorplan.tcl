@@ -28,22 +28,31 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 set kept_sites 976
 set kept_rows 408
 
-# spare cells that placement adds, as many clusters as the grid of release 1.2's core takes
+# spare cells that placement adds, as many clusters as the grid over the core takes: first over release 1.2's core,
+# then, where the netlist does not fill that core, over the core that it gives
 set cells [llength [[ord::get_db_block] getInsts]]
-set clusters [llength [spare_grid [list [list 0 0 [expr {$kept_sites * $site_width}] [expr {$kept_rows * $row_height}]]]]]
-set spare_area [spare_area $clusters $cells 0.011]
-set area [expr {$area + $spare_area}]
-puts "outline: [format %.1f $spare_area] um2 of spare cells in $clusters clusters"
+set logic_area $area
+proc outline_core {width height} {
+  global cells logic_area utilization aspect row_height site_width spare_area area clusters
+  set clusters [llength [spare_grid [list [list 0 0 $width $height]]]]
+  set spare_area [spare_area $clusters $cells 0.011]
+  set area [expr {$logic_area + $spare_area}]
+  set rows [expr {int(round(sqrt($area / $utilization * $aspect) / $row_height))}]
+  set sites [expr {int(round($area / $utilization / ($rows * $row_height) / $site_width))}]
+  list $sites $rows
+}
+lassign [outline_core [expr {$kept_sites * $site_width}] [expr {$kept_rows * $row_height}]] sites rows
 
-set rows [expr {int(round(sqrt($area / $utilization * $aspect) / $row_height))}]
-set sites [expr {int(round($area / $utilization / ($rows * $row_height) / $site_width))}]
 # release 1.2's core of 976 sites by 408 rows (52.704 by 110.16 um) stays while the netlist fills it at 62% within one point
 set kept_fill [expr {$area / ($kept_sites * $site_width * $kept_rows * $row_height)}]
 if {abs($kept_fill - $utilization) <= 0.01} {
   set sites $kept_sites
   set rows $kept_rows
   puts "outline: release 1.2's core kept at [format %.2f [expr {100 * $kept_fill}]]% utilization"
+} else {
+  lassign [outline_core [expr {$sites * $site_width}] [expr {$rows * $row_height}]] sites rows
 }
+puts "outline: [format %.1f $spare_area] um2 of spare cells in $clusters clusters"
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 puts "outline: cell area [format %.1f $area] um2, core [format %.2f $core_width] x [format %.2f $core_height] um"

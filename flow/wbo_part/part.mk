@@ -27,7 +27,7 @@ endef
 
 # synthesis
 $(PART)/synth.inputs: FORCE
-	$(call part_stamp,$(PART_RTL) $(PART_FUNC_SDC) $(SYNTH_FILES),$(SYNTH_VERSION) threads $(THREADS))
+	$(call part_stamp,$(PART_RTL) $(PART_FUNC_SDC) $(SYNTH_FILES),$(SYNTH_VERSION) threads $(THREADS) defines $(RTL_DEFINES))
 
 $(PART)/synth/wbo_part.v: $(PART)/synth.inputs
 	$(call synth_run,wbo_part,$(PART_RTL),$(PART_FUNC_SDC),$(PART)/synth)
@@ -79,14 +79,14 @@ $(PART)/final/wbo_part.gds: $(PART)/final.inputs
 
 # equivalence of the placed and the synthesized netlist with the RTL
 $(PART)/equiv.inputs: $(PART)/place/wbo_part.def FORCE
-	$(call part_stamp,$(PART_RTL) $(PART)/place/wbo_part.v $(EQUIV_FILES),$(EQUIV_VERSION) threads $(THREADS))
+	$(call part_stamp,$(PART_RTL) $(PART)/place/wbo_part.v $(EQUIV_FILES),$(EQUIV_VERSION) threads $(THREADS) defines $(RTL_DEFINES))
 
 $(PART)/equiv/pass: $(PART)/equiv.inputs
 	$(call equiv_run,wbo_part,$(PART_RTL),$(PART)/place/wbo_part.v,$(PART)/synth/stages,$(PART)/equiv,clk_link)
 	touch $@
 
 $(PART)/equiv_synth.inputs: $(PART)/synth/wbo_part.v FORCE
-	$(call part_stamp,$(PART_RTL) $< $(EQUIV_FILES),$(EQUIV_VERSION) threads $(THREADS))
+	$(call part_stamp,$(PART_RTL) $< $(EQUIV_FILES),$(EQUIV_VERSION) threads $(THREADS) defines $(RTL_DEFINES))
 
 $(PART)/equiv_synth/pass: $(PART)/equiv_synth.inputs
 	$(call equiv_run,wbo_part,$(PART_RTL),$(PART)/synth/wbo_part.v,$(PART)/synth/stages,$(PART)/equiv_synth,clk_link)
@@ -94,10 +94,10 @@ $(PART)/equiv_synth/pass: $(PART)/equiv_synth.inputs
 
 # early sign-off of the placed layout: constraints in every mode and corner, and taps
 $(PART)/early.inputs: $(PART)/place/wbo_part.def FORCE
-	$(call part_stamp,$< signoff/wbo_part.toml signoff/wbo_part.limits.toml constraints/wbo_part.*.sdc $(PART_RTL))
+	$(call part_stamp,$< signoff/$(PART_SO).toml signoff/$(PART_SO).limits.toml designs/$(PART_SO).json constraints/wbo_part.*.sdc $(PART_RTL))
 
 $(PART)/early/pass: $(PART)/early.inputs
-	signoff run signoff/wbo_part.toml -j $(THREADS) --early $(PART)/place/wbo_part.def --out $(PART)/early > $(PART)/early.log 2>&1; \
+	signoff run signoff/$(PART_SO).toml -j $(THREADS) --early $(PART)/place/wbo_part.def --out $(PART)/early > $(PART)/early.log 2>&1; \
 	  status=$$?; tail -5 $(PART)/early.log; exit $$status
 	touch $@
 
@@ -134,9 +134,9 @@ $(PART)/views/done: $(PART)/views.inputs
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 part-signoff-timing: $(PART)/final/wbo_part.gds
-	signoff run signoff/wbo_part.toml --only slack,electrical,clocks -j $(SIGNOFF_JOBS) --out $(BUILD)/so/part_timing \
+	signoff run signoff/$(PART_SO).toml --only slack,electrical,clocks -j $(SIGNOFF_JOBS) --out $(BUILD)/so/part_timing \
 	  > $(PART)/signoff_timing.log 2>&1; status=$$?; tail -25 $(PART)/signoff_timing.log; exit $$status
 
 part-signoff: $(PART)/final/wbo_part.gds $(PART)/views/done
-	signoff run signoff/wbo_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/wbo_part > $(PART)/signoff.log 2>&1; \
+	signoff run signoff/$(PART_SO).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PART_SO) > $(PART)/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(PART)/signoff.log; exit $$status

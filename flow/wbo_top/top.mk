@@ -28,7 +28,7 @@ top-picture: $(TOP_BUILD)/final/wbo_top.png $(BUILD)/wbo_part/final/wbo_part.png
 
 # synthesis: partitions and SRAMs stay black boxes, declared from their port lists
 $(TOP_BUILD)/synth.inputs: FORCE
-	@$(call top_inputs,$@,$(TOP_RTL) rtl/wbo_part.sv tb/macros/fakeram7_64x256.sv constraints/wbo_top.func.sdc $(SYNTH_FILES),$(TOP_RTL) $(SYNTH_VERSION))
+	@$(call top_inputs,$@,$(TOP_RTL) rtl/wbo_part.sv tb/macros/fakeram7_64x256.sv constraints/wbo_top.func.sdc $(SYNTH_FILES),$(TOP_RTL) $(SYNTH_VERSION) $(RTL_DEFINES))
 
 $(TOP_BUILD)/synth/synth.v: $(TOP_BUILD)/synth.inputs
 	mkdir -p $(TOP_BUILD)/synth
@@ -89,5 +89,5 @@ $(BUILD)/wbo_part/final/wbo_part.png: $(PART_DEF) flow/wbo_top/picture.tcl
 
 # sign-off of the whole top; another whole run must not be going at the same time
 top-signoff: $(TOP_BUILD)/final/wbo_top.gds
-	signoff run signoff/wbo_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/wbo_top > $(TOP_BUILD)/signoff.log 2>&1; \
+	signoff run signoff/$(TOP_SO).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP_SO) > $(TOP_BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -5 $(TOP_BUILD)/signoff.log; exit $$status

@@ -1,7 +1,7 @@
-# release 1.4.1: the spare map's edits on release 1.4's routed and filled top
+# a metal-only change: the spare map's edits on the routed and filled top
 ECO_START ?= $(TOP_BUILD)/final/wbo_top.odb
 ECO_EDITS ?= $(SPARE_MAP)/edits.txt
-ECO_OUT ?= $(BUILD)/wbo_top_eco/layout
+ECO_OUT ?= $(BUILD)/metal_eco
 # The top's routing layers by default. A change held to fewer masks names its own, such as M2-M4, but a changed
 # net loses its old wiring on every layer, so its former wires on the other masks still go.
 ECO_LAYERS ?= M2-M7
@@ -19,18 +19,18 @@ eco-gds: $(ECO_OUT)/final/wbo_top.gds
 # edit
 # each stage's stamp holds the hashes of its inputs, so a stage reruns on content
 $(ECO_OUT)/edit.inputs: $(ECO_EDITS) FORCE
-	@$(call top_inputs,$@,$(ECO_START) $(ECO_EDITS) flow/wbo_top_eco/metal_eco.tcl flow/lib/db.tcl $(PNR_FILES),$(PNR_VERSION) $(THREADS))
+	@$(call top_inputs,$@,$(ECO_START) $(ECO_EDITS) flow/metal_eco/metal_eco.tcl flow/lib/db.tcl $(PNR_FILES),$(PNR_VERSION) $(THREADS))
 
 $(ECO_OUT)/changed.txt: $(ECO_OUT)/edit.inputs
 	mkdir -p $(ECO_OUT)
-	$(ECO_ENV) $(call pnr_run,flow/wbo_top_eco/metal_eco.tcl,$(ECO_OUT)/edit.log)
+	$(ECO_ENV) $(call pnr_run,flow/metal_eco/metal_eco.tcl,$(ECO_OUT)/edit.log)
 
 # changed nets routed, every other net held
 $(ECO_OUT)/route.inputs: $(ECO_OUT)/changed.txt FORCE
-	@$(call top_inputs,$@,$(ECO_OUT)/patched.def $(ECO_OUT)/changed.txt flow/wbo_top_eco/route_changed.tcl flow/lib/kit.tcl $(PART_LEF) $(PNR_FILES),$(PNR_VERSION) $(THREADS) $(ECO_LAYERS))
+	@$(call top_inputs,$@,$(ECO_OUT)/patched.def $(ECO_OUT)/changed.txt flow/metal_eco/route_changed.tcl flow/lib/kit.tcl $(PART_LEF) $(PNR_FILES),$(PNR_VERSION) $(THREADS) $(ECO_LAYERS))
 
 $(ECO_OUT)/routed.def: $(ECO_OUT)/route.inputs
-	$(ECO_ENV) $(call pnr_run,flow/wbo_top_eco/route_changed.tcl,$(ECO_OUT)/route.log)
+	$(ECO_ENV) $(call pnr_run,flow/metal_eco/route_changed.tcl,$(ECO_OUT)/route.log)
 
 # splice
 $(ECO_OUT)/spliced.def: $(ECO_OUT)/routed.def scripts/def_splice.py
@@ -39,10 +39,10 @@ $(ECO_OUT)/spliced.def: $(ECO_OUT)/routed.def scripts/def_splice.py
 
 # views
 $(ECO_OUT)/finish.inputs: $(ECO_OUT)/spliced.def FORCE
-	@$(call top_inputs,$@,$(ECO_OUT)/spliced.def flow/wbo_top_eco/finish.tcl $(PNR_FILES),$(PNR_VERSION) $(THREADS))
+	@$(call top_inputs,$@,$(ECO_OUT)/spliced.def flow/metal_eco/finish.tcl $(PNR_FILES),$(PNR_VERSION) $(THREADS))
 
 $(ECO_OUT)/final/wbo_top.v: $(ECO_OUT)/finish.inputs
-	$(ECO_ENV) $(call pnr_run,flow/wbo_top_eco/finish.tcl,$(ECO_OUT)/finish.log)
+	$(ECO_ENV) $(call pnr_run,flow/metal_eco/finish.tcl,$(ECO_OUT)/finish.log)
 
 # the views read back exactly, and every cell, pin, supply net and untouched net is as it was in the start database
 $(ECO_OUT)/final/compare.txt: $(ECO_OUT)/final/wbo_top.v scripts/def_splice.py
@@ -64,15 +64,15 @@ $(ECO_OUT)/final/wbo_top.gds: $(ECO_OUT)/final/wbo_top.v flow/wbo_top/stream.py 
 eco-edit-bad:
 	rm -rf $(ECO_OUT)/bad && mkdir -p $(ECO_OUT)/bad
 	! { ECO_START=$(ECO_START) ECO_EDITS=tests/cases/metal_eco_resize_bad.edit ECO_OUT=$(ECO_OUT)/bad \
-	  $(call pnr_run,flow/wbo_top_eco/metal_eco.tcl,$(ECO_OUT)/bad/edit.log); }
+	  $(call pnr_run,flow/metal_eco/metal_eco.tcl,$(ECO_OUT)/bad/edit.log); }
 	grep 'not a metal-only edit: resize' $(ECO_OUT)/bad/edit.log
 	test ! -e $(ECO_OUT)/bad/changed.txt
 
 # picture of the change: the changed top around the rewired nets, each highlighted (highlighting needs the GUI,
 # which runs offscreen)
 .PHONY: eco-picture
-eco-picture: $(ECO_OUT)/final/wbo_top_eco.png
-$(ECO_OUT)/final/wbo_top_eco.png: $(ECO_OUT)/final/wbo_top.gds flow/wbo_top_eco/picture.tcl
+eco-picture: $(ECO_OUT)/final/metal_eco.png
+$(ECO_OUT)/final/metal_eco.png: $(ECO_OUT)/final/wbo_top.gds flow/metal_eco/picture.tcl
 	PICTURE_DEF=$(ECO_OUT)/final/wbo_top.def PICTURE_NETS=$(ECO_OUT)/changed.txt PICTURE_OUT=$@ PICTURE_WIDTH=1600 \
 	  QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_PICTURE_LEFS) $(TOP_KIT)/lef/fakeram7_64x256.lef $(PART_LEF)" \
-	  openroad -no_splash -gui -threads $(THREADS) -exit flow/wbo_top_eco/picture.tcl > $(ECO_OUT)/final/picture.log 2>&1
+	  openroad -no_splash -gui -threads $(THREADS) -exit flow/metal_eco/picture.tcl > $(ECO_OUT)/final/picture.log 2>&1

@@ -1,40 +1,10 @@
-include = "signoff/wbo_top_eco.limits.toml"
-design = "designs/wbo_top_eco.json"
+include = "signoff/wbo_top_e32.limits.toml"
+design = "designs/wbo_top_e32.json"
 
 [files]
-synth = "build/wbo_top_eco/synth/synth.v"
-def = "build/wbo_top_eco/layout/final/wbo_top.def"
-gds = "build/wbo_top_eco/layout/final/wbo_top.gds"
-
-# Release 1.4's routed and filled top. Each changed net is routed again whole, so its former wires go from every layer
-# it used and a new pin connection adds a via on M1: the change costs the masks of M1 to M7 and V1 to V6.
-[frozen]
-start = "build/wbo_top/final/wbo_top.def"
-keep = ["pins", "pin_order", "outline", "ports", "base_layers", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "a metal-only change on spare cells placed in release 1.4's base layers, with the clock tree and its sinks as they were"
-
-# the change's own targets: no cell added, removed, resized or moved, and the nets that the stage lists as changed
-# (85: 34 new nets, 45 existing nets that the change reads or takes a load from, 6 tie nets that lose pins)
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 85
+synth = "build/e32/wbo_top/synth/synth.v"
+def = "build/e32/wbo_top/final/wbo_top.def"
+gds = "build/e32/wbo_top/final/wbo_top.gds"
 
 [[mode]]
 name = "func"
@@ -50,9 +20,10 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "wbo_part"
-lef = "build/wbo_part/views/wbo_part.lef"
-gds = "build/wbo_part/final/wbo_part.gds"
-lib = { slow = "build/wbo_part/views/wbo_part_slow.lib", fast = "build/wbo_part/views/wbo_part_fast.lib", typical = "build/wbo_part/views/wbo_part_typical.lib" }
+lef = "build/e32/wbo_part/views/wbo_part.lef"
+gds = "build/e32/wbo_part/final/wbo_part.gds"
+lib = { slow = "build/e32/wbo_part/views/wbo_part_slow.lib", fast = "build/e32/wbo_part/views/wbo_part_fast.lib", typical = "build/e32/wbo_part/views/wbo_part_typical.lib" }
+report = "build/e32/signoff/wbo_part_e32/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -64,6 +35,7 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 scheme = "reset"
 from = ["link_rst_n"]
 reason = "asynchronous link reset from the chip, synchronized into clk_link"
+
 
 [[timing.port]]
 name = "presetn"
@@ -104,11 +76,10 @@ scheme = "synchroniser"
 from = ["u_apb.config_q", "u_apb.req_q", "u_status.ack_q"]
 reason = "static configuration bits, and the request and acknowledge of the status read handshake, each through a two-stage synchronizer"
 
-# the check reads the final netlist, where the register is the spare flop of the map; a new map must name its flop here
 [[crossing]]
 scheme = "synchroniser"
-from = ["spare_c0_flop_link_0"]
-reason = "the OR of the ERROR bits (u_status.error_any_q in the RTL), registered in clk_link on the spare flop that the change's map gives it and taken into pclk by a two-stage synchronizer for STATUS[1]. It rises once and falls only with the link reset, so a sample one pclk cycle late does no harm"
+from = ["u_status.error_any_q"]
+reason = "the OR of the ERROR bits, registered in clk_link and taken into pclk by a two-stage synchronizer for STATUS[1]. It rises once and falls only with the link reset, so a sample one pclk cycle late does no harm"
 
 [[crossing]]
 scheme = "reset"
@@ -127,32 +98,28 @@ from = ["u_status.data_q"]
 to = ["u_apb.prdata_q"]
 reason = "the read value is held in clk_link until the synchronized acknowledge lets pclk take it"
 
-# below the 86.7 mW target: release 1.3's goal of 71.3 mW (of release 1.2's 64.14 mW at 941 ps, the limits' 24.0 mW
-# for the eight SRAMs stays and the other 40.14 mW scales by 941/800, with 0.04 mW for a synthesis margin that release
-# 1.4 drops), with the top's spares' 0.035 mW (the spare cells and the clock buffers that drive only spares, in the
-# per-instance power of release 1.4's signed-off layout) and 0.265 mW (0.4%) of the 1% allowed for the spread between
-# layouts
+# the requirements' 86.7 mW, which holds for both configurations
 [[goal]]
 figure = "power_mw"
-max = 71.6
+max = 86.7
 
-# each fault a wrong version of the change that the bench must catch
+# wrong versions of STATUS[1], ID and PARAMS that the bench must catch
 [[fault]]
 patch = "tests/cases/status_one_stage.patch"
-build = "make eco-src"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/status_not_masked.patch"
-build = "make eco-src"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/status_or_no_bad_opcode.patch"
-build = "make eco-src"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/status_old_id.patch"
-build = "make eco-src"
+patch = "tests/cases/id_old_revision.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/params_short.patch"
 fails = "bench"
