@@ -27,7 +27,7 @@ module wbo_top_apb
 
   localparam logic [31:0] ID_VALUE = 32'h5742_4F03;
   // the table's depth of this configuration, for firmware and test to tell the configurations apart
-  localparam logic [31:0] PARAMS_VALUE = 32'(6'(ENTRIES_DEFAULT));
+  localparam logic [31:0] PARAMS_VALUE = {26'd0, 6'(ENTRIES_DEFAULT)};
 
   // word addresses
   localparam logic [9:0] ADDR_ID = 10'h000;
