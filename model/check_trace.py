@@ -17,10 +17,10 @@ import wbo_model as wm  # noqa: E402
 
 # outputs of a cycle come from inputs of earlier cycles, so they are
 # checked before the inputs printed in the same cycle
-RANK = {"reset_taken": -1, "d2h_data": 0, "d2h_rsp": 1, "d2h_req": 2, "reset_apb": 3,
+RANK = {"params": -2, "reset_taken": -1, "d2h_data": 0, "d2h_rsp": 1, "d2h_req": 2, "reset_apb": 3,
         "h2d_rsp": 4, "h2d_req": 5, "slc": 6, "reset_link": 7, "end": 8}
 OUTPUTS = ("d2h_data", "d2h_rsp", "d2h_req")
-DECIMAL_FIELDS = ("port", "kind", "poison", "bogus")
+DECIMAL_FIELDS = ("port", "kind", "poison", "bogus", "entries")
 MAX_STATES = 20000
 
 # the unit runs on until its link domain is reset in the fourth cycle
@@ -69,6 +69,7 @@ def parse_line(number, text):
             except ValueError:
                 raise TraceError("line %d: bad number in %r" % (number, word))
     needed = {
+        "params": ("entries",),
         "slc": ("port", "kind", "addr", "poison", "tag"),
         "d2h_req": ("opcode", "cqid", "addr"),
         "h2d_rsp": ("opcode", "cqid", "rspdata"),
@@ -97,8 +98,9 @@ def read_trace(stream):
 
 
 class Checker:
-    def __init__(self, allow_open=False):
-        self.states = [wm.Unit()]
+    def __init__(self, allow_open=False, entries=None):
+        self.entries = entries
+        self.states = [wm.Unit(entries or wm.ENTRY_LIMIT)]
         self.allow_open = allow_open
         self.passed = 0
         self.failed = 0
@@ -200,7 +202,9 @@ class Checker:
     def _input(self, event):
         f = event.fields
         name = event.name
-        if name == "reset_link":
+        if name == "params":
+            self._params(event)
+        elif name == "reset_link":
             if f["value"]:
                 self.reset_pending = event.cycle + RESET_TAKES
             elif self.reset_pending is not None:
@@ -224,8 +228,8 @@ class Checker:
                     states.append(state)
                 else:
                     states.extend(self._snoop_choices(state, f["addr"], event.cycle, wm.LINE_BEFORE))
-            for state in states:
-                state.accept_line(f["port"], f["kind"], f["addr"], f["poison"], f["tag"])
+            states = self._first_that_fits(
+                states, lambda s: s.accept_line(f["port"], f["kind"], f["addr"], f["poison"], f["tag"]))
             self._set(states, event, "line")
         elif name == "h2d_rsp":
             states = []
@@ -244,6 +248,18 @@ class Checker:
         elif name == "end":
             self.ended = True
             self._end(event)
+
+    def _params(self, event):
+        entries = event.fields["entries"]
+        if not 1 <= entries <= wm.ENTRY_LIMIT:
+            raise TraceError("line %d: a table of %d entries does not fit the command ID" % (event.number, entries))
+        if self.entries is not None and entries != self.entries:
+            raise TraceError("line %d: the trace has %d entries, the option %d" % (event.number, entries, self.entries))
+        if any(state.next_seq or state.lines or state.snoops for state in self.states):
+            raise TraceError("line %d: params after the first line or snoop" % event.number)
+        self.entries = entries
+        for state in self.states:
+            state.entries = entries
 
     @staticmethod
     def _first_that_fits(choices, check):
@@ -309,7 +325,12 @@ def main(argv=None):
     parser.add_argument("trace", nargs="?", help="trace file (default: standard input)")
     parser.add_argument("--allow-open", action="store_true",
                         help="accept a run that ends with work outstanding")
+    parser.add_argument("--entries", type=int,
+                        help="table depth of each partition, where the trace has no params record "
+                             "(default %d, all that the command ID names)" % wm.ENTRY_LIMIT)
     args = parser.parse_args(argv)
+    if args.entries is not None and not 1 <= args.entries <= wm.ENTRY_LIMIT:
+        parser.error("--entries must be 1 to %d" % wm.ENTRY_LIMIT)
 
     try:
         if args.trace and args.trace != "-":
@@ -322,7 +343,7 @@ def main(argv=None):
         print("0 passed, 1 failed")
         return 2
 
-    checker = Checker(allow_open=args.allow_open)
+    checker = Checker(allow_open=args.allow_open, entries=args.entries)
     status = 0
     try:
         for event in events:

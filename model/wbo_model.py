@@ -11,6 +11,9 @@ import copy
 
 PARTS = 8
 ENTRY_BITS = 5
+# the command ID's entry field names at most this many entries; a configuration's
+# table depth (25 in the base, 32 in the derivative) is given to Unit
+ENTRY_LIMIT = 1 << ENTRY_BITS
 
 DIRTY, CLEAN, DATA_WRITE, FLAG_WRITE = range(4)
 KIND_NAMES = {DIRTY: "dirty eviction", CLEAN: "clean eviction",
@@ -147,7 +150,10 @@ class Data:
 class Unit:
     """One possible internal state of the unit."""
 
-    def __init__(self):
+    def __init__(self, entries=ENTRY_LIMIT):
+        if not 1 <= entries <= ENTRY_LIMIT:
+            raise ValueError("a table of %d entries does not fit the command ID" % entries)
+        self.entries = entries
         self.in_reset = False
         self.next_seq = 0
         self.lines = []
@@ -179,13 +185,33 @@ class Unit:
         """A line taken while the unit is in reset is lost."""
         if self.in_reset:
             return None
+        held = self.lines_held(part)
+        if held >= self.entries:
+            raise Mismatch("partition %d took %s %x while %d lines held its %d entries"
+                           % (part, KIND_NAMES[kind], addr, held, self.entries))
         line = Line(self.next_seq, part, kind, addr, poison, tag)
         self.next_seq += 1
         self.lines.append(line)
         return line
 
+    def lines_held(self, part):
+        """Lines of the partition that hold an entry or an ingress line under
+        any internal timing: waiting lines, unless a pending snoop may have
+        cancelled them, and requested lines without GO.  The unit can free
+        the others before their last message is at the pins."""
+        snooped = set(s.addr for s in self.pending_snoops())
+        held = 0
+        for line in self.live(part):
+            if line.requested:
+                held += not line.go
+            elif not line.cancelled and not (line.kind == DIRTY and line.addr in snooped):
+                held += 1
+        return held
+
     def line_for_cqid(self, cqid):
         part, entry = split_cqid(cqid)
+        if entry >= self.entries:
+            return None
         for line in self.lines:
             if line.part == part and line.entry == entry and line.requested:
                 return line
@@ -332,6 +358,9 @@ class Unit:
         part, entry = split_cqid(cqid)
         if opcode not in REQ_NAMES:
             raise Mismatch("request opcode %02x is not one the unit sends" % opcode)
+        if entry >= self.entries:
+            raise Mismatch("command ID %02x names entry %d of a table of %d entries"
+                           % (cqid, entry, self.entries))
         if part in self.hold and (cycle is None or cycle >= self.hold[part]):
             raise Mismatch("request of partition %d in cycle %s, which a GO_ERR_WritePull holds from cycle %d"
                            % (part, cycle, self.hold[part]))

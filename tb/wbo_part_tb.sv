@@ -4,6 +4,7 @@ module wbo_part_tb;
   import wbo_pkg::*;
 
   localparam int ADDR_POOL = 12;
+  localparam int DEPTH = ENTRIES_DEFAULT;
 
   logic clk_link = 1'b0;
   logic rst_n = 1'b0;
@@ -261,6 +262,11 @@ module wbo_part_tb;
       rsp_valid <= 1'b1;
       rsp_opcode <= 4'b0010;
       bad_sent++;
+    end else if (traffic && DEPTH < 32 && chance(1)) begin
+      rsp_valid <= 1'b1;
+      rsp_opcode <= rnd(2) != 0 ? H2D_RSP_GO_WRITE_PULL : H2D_RSP_GO;
+      rsp_entry <= 5'(DEPTH + rnd(32 - DEPTH));
+      bad_sent++;
     end
 
     // data send: one descriptor held, granted at most once in four cycles
@@ -335,6 +341,9 @@ module wbo_part_tb;
       if (req_valid === 1'b1 && req_opcode !== D2H_REQ_DIRTY_EVICT && req_opcode !== D2H_REQ_CLEAN_EVICT &&
           req_opcode !== D2H_REQ_ITOMWR)
         fail($sformatf("req_opcode %b", req_opcode));
+      if (req_valid === 1'b1 && req_entry >= DEPTH) fail($sformatf("request for entry %0d of %0d", req_entry, DEPTH));
+      if (dsend_valid === 1'b1 && dsend_entry >= DEPTH) fail($sformatf("data send of entry %0d of %0d", dsend_entry, DEPTH));
+      if (mem_ce === 1'b1 && mem_addr[5:1] >= DEPTH) fail($sformatf("SRAM word %h past the %0d entries", mem_addr, DEPTH));
       if (last_req_valid && last_req_ready && req_valid !== 1'b0) fail("req_valid high in the cycle after its transfer");
       if (last_req_valid && !last_req_ready &&
           (req_valid !== 1'b1 || req_opcode !== last_req_opcode || req_entry !== last_req_entry || req_addr !== last_req_addr))

@@ -317,3 +317,42 @@ def test_pull_near_snoop():
         lines += [line.format(answer=answer) for line in outcome]
         status, _ = run(lines + ["TRACE 200 end"])
         assert status == expected, (pull, answer, outcome is pull_first)
+
+
+def test_depth_from_params_record():
+    taken = ["TRACE %d slc port=1 kind=2 addr=%x poison=0 tag=%08x" % (96 + 4 * i, 0x1000 + 0x40 * i, i + 1)
+             for i in range(3)]
+    status, summary = run(["TRACE 0 params entries=2"] + taken + ["TRACE 160 end"], "--allow-open")
+    assert status == 1
+    assert summary == "0 passed, 1 failed"
+    status, _ = run(["TRACE 0 params entries=3"] + taken + ["TRACE 160 end"], "--allow-open")
+    assert status == 0
+    status, _ = run(taken + ["TRACE 160 end"], "--allow-open", "--entries", "2")
+    assert status == 1
+    status, _ = run(["TRACE 0 params entries=3"] + taken + ["TRACE 160 end"], "--allow-open", "--entries", "2")
+    assert status == 1
+
+
+def test_request_entry_past_the_table():
+    lines = [
+        "TRACE 96 slc port=0 kind=2 addr=1000 poison=0 tag=00000001",
+        "TRACE 106 d2h_req opcode=06 cqid=19 addr=1000",
+        "TRACE 112 h2d_rsp opcode=5 cqid=19 rspdata=5",
+        "TRACE 124 d2h_data uqid=5 bogus=0 poison=0 tag=00000001",
+        "TRACE 160 end",
+    ]
+    status, summary = run(["TRACE 0 params entries=25"] + lines)
+    assert status == 1
+    assert summary == "0 passed, 1 failed"
+    status, summary = run(["TRACE 0 params entries=32"] + lines)
+    assert status == 0
+    assert summary == "2 passed, 0 failed"
+
+
+def test_params_after_traffic_rejected():
+    status, _ = run([
+        "TRACE 96 slc port=0 kind=2 addr=1000 poison=0 tag=00000001",
+        "TRACE 100 params entries=25",
+        "TRACE 160 end",
+    ], "--allow-open")
+    assert status == 1

@@ -113,3 +113,51 @@ def test_nothing_taken_in_reset():
     assert not unit.host_request(0x1, 0x31, 0x1000, 0)
     unit.reset(False)
     assert not unit.lines and not unit.snoops and not unit.open_work()
+
+
+def test_request_past_the_table():
+    for entries, expected in ((25, False), (32, True)):
+        unit = wm.Unit(entries)
+        unit.accept_line(0, wm.DATA_WRITE, 0x1000, 0, 0x1)
+        if expected:
+            unit.check_request(wm.REQ_ITOMWR, 0x19, 0x1000)
+            assert unit.lines[0].entry == 25
+        else:
+            with pytest.raises(wm.Mismatch):
+                unit.check_request(wm.REQ_ITOMWR, 0x19, 0x1000)
+
+
+def test_response_past_the_table_ignored():
+    unit = wm.Unit(25)
+    unit.accept_line(0, wm.DATA_WRITE, 0x1000, 0, 0x1)
+    unit.check_request(wm.REQ_ITOMWR, 0x18, 0x1000)
+    assert not unit.response(wm.RSP_GO_WRITE_PULL, 0x19, 0x5)
+    assert not unit.data
+    assert unit.response(wm.RSP_GO_WRITE_PULL, 0x18, 0x5)
+
+
+def test_full_table_takes_no_line():
+    unit = wm.Unit(25)
+    for i in range(25):
+        unit.accept_line(3, wm.DATA_WRITE, 0x1000 + 0x40 * i, 0, i)
+    with pytest.raises(wm.Mismatch):
+        unit.accept_line(3, wm.DATA_WRITE, 0x3000, 0, 0x100)
+    unit.accept_line(4, wm.DATA_WRITE, 0x3000, 0, 0x100)
+    unit.check_request(wm.REQ_ITOMWR, 0x60, 0x1000)
+    with pytest.raises(wm.Mismatch):
+        unit.accept_line(3, wm.DATA_WRITE, 0x3040, 0, 0x101)
+    unit.response(wm.RSP_GO, 0x60, 0)
+    unit.accept_line(3, wm.DATA_WRITE, 0x3040, 0, 0x101)
+    assert wm.Unit(32).entries == 32
+    with pytest.raises(ValueError):
+        wm.Unit(33)
+
+
+def test_snooped_eviction_may_have_left():
+    unit = wm.Unit(2)
+    unit.accept_line(0, wm.DIRTY, 0x1000, 0, 0x1)
+    unit.accept_line(0, wm.DIRTY, 0x2000, 0, 0x2)
+    with pytest.raises(wm.Mismatch):
+        unit.copy().accept_line(0, wm.DIRTY, 0x3000, 0, 0x3)
+    unit.add_snoop(0x11, 0x1000, 0)
+    unit.accept_line(0, wm.DIRTY, 0x3000, 0, 0x3)
