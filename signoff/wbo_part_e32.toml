@@ -66,3 +66,11 @@ files = ["tb/wbo_part_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 # the derivative's define, as its design description gives it
 defines = { WBO_ENTRIES = "32" }
+
+# derived from the base partition's breakdown by module on the same workload (the plan, section Release 1.5, Power
+# goals of the derivative): 1.363 mW that the depth leaves alone, 0.800 mW of entry logic x 32/25, the pair rows'
+# 0.089 mW x (32/25)^2, the clock tree's 1.178 mW x the registers' ratio 6,042/5,062 and the other 0.630 mW x the
+# synthesized cells' ratio 30,021/23,911 give 4.73 mW; with 1% for the spread between layouts
+[[goal]]
+figure = "power_mw"
+max = 4.78
