@@ -444,7 +444,8 @@ on release 1.2's layouts at the new clocks checked and found (run record "Speed 
        The bench counts host latency in cycles, so it cannot show this, and the plan still quoted 96 ns.
      - minor
      - The plan and the integration notes give the round trip at each speed grade. ``ENTRIES`` stays 25,
-       because 32 entries would break the die-area goals.
+       because 32 entries would break the die-area goals (release 1.5 adds a 32-entry derivative with
+       limits of its own).
      - documents only, no run
      - fixed in the plan and the integration notes
    * - G5
@@ -579,3 +580,55 @@ was made, with its fix and the test or run that covers it (run records "Release 
      - serious
      - The partition's detailed route starts at M2, as the top's does; no M1 patch is left.
      - the drc check of the partition at the release run
+
+Release 1.5: release 1.4.1's function in the RTL, and a 32-entry derivative
+===========================================================================
+
+Release 1.5 builds release 1.4.1's ``STATUS[1]`` and ``ID`` into the RTL, adds the read-only register ``PARAMS``,
+and adds a derivative whose partitions hold 32 table entries, from the same RTL, testbench and flow
+(``wbo_part_e32``, ``wbo_top_e32``). The change was reviewed before it was made, by reading the plan and the
+documents of release 1.4 against it. The plan's own review of release 1.5 recomputed the host round trips, the
+slice rates, the cell counts and the outline (the Jacana-WBO plan, section Release 1.5). Each row is a fault
+found in that reading, with its fix and the test or run that covers it (run record "Release 1.5").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The base cannot be proved equal at every register to release 1.4.1, because ``ID`` and ``PARAMS``
+       change the read data at 0x000 and 0x00C.
+     - serious
+     - The proof's reference is release 1.4.1's patched RTL with exactly those two changes
+       (``tests/cases/rtl_equiv_id_params.patch``), and the proof is seen to fail on a ``PARAMS`` one entry
+       short. The testbench reads both registers and writes ``PARAMS`` in both configurations.
+     - the RTL proof (``make rtl-equiv``) and ``make rtl-equiv-bad-params``, the register cases of the
+       errors run in both configurations, the faults ``id_old_revision`` and ``params_short``
+   * - D2
+     - A far-host phase in the workload run would change the activity that the power check averages, so
+       power would no longer compare with release 1.4, and a diluted average could pass.
+     - serious
+     - The phase, with the host answering 88 clk_link cycles after each request, ends the two-slice
+       streaming run. The workload run is unchanged.
+     - the power check of both configurations on the unchanged workload run, the target check on the
+       streaming run's log
+   * - D3
+     - The derivative's die must follow from its partition by the pitch rule (about 559 x 189 um), not from
+       a guess.
+     - minor
+     - The outline is derived in the plan from the first synthesis at 32 entries (30,021 cells, 4,031 um²
+       at 62% with the spares counted, a partition pitch of 70.848 um). The target check holds
+       utilization, channels and aspect ratio.
+     - the target check (``make targets``), the sign-off's die-area goals of the derivative (8,300 and
+       110,000 um²)
+   * - D4
+     - The specification's lock now holds the derivative's limits and no longer those of ``wbo_top_eco``.
+       The lock and the tree must agree at the first commit that carries the change.
+     - minor
+     - The lock is copied in first, and ``signoff/wbo_top_eco.limits.toml``, which left it, is removed.
+     - the lock item of CI

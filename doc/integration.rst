@@ -8,6 +8,88 @@ center of its south edge. It has one supply pair, VDD and VSS, taken from M7 str
 The behaviour at the ports is specified in the Jacana-WBO interface and the structure in the Jacana-WBO
 plan.
 
+Configurations
+==============
+
+From release 1.5 the block is built in two configurations from one RTL, one testbench and one flow. They
+differ only in the depth of each partition's table, ``ENTRIES``. The modules keep their names, ``wbo_top`` and
+``wbo_part``, in both, and the configurations are told apart by their sign-off names and build folders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - item
+     - base
+     - derivative
+   * - ``ENTRIES``
+     - 25
+     - 32
+   * - sign-off names
+     - ``wbo_part``, ``wbo_top``
+     - ``wbo_part_e32``, ``wbo_top_e32``
+   * - design descriptions
+     - ``designs/wbo_part.json``, ``designs/wbo_top.json``
+     - ``designs/wbo_part_e32.json``, ``designs/wbo_top_e32.json``, with the define ``WBO_ENTRIES=32``
+   * - make, build folder
+     - ``CONFIG=base`` (the default), ``build``
+     - ``CONFIG=e32``, ``build/e32``
+   * - ``ID``, ``PARAMS``
+     - 0x5742_4F03, 0x0000_0019
+     - 0x5742_4F03, 0x0000_0020
+   * - partition outline
+     - 54.864 x 112.320 um, as release 1.4
+     - 61.236 x 125.550 um
+   * - partition pitch
+     - 64.512 um (112 x 0.576 um)
+     - 70.848 um (123 x 0.576 um)
+   * - die
+     - 508.194 x 171.990 um, as release 1.4
+     - 558.900 x 185.220 um
+   * - power goal, partition
+     - 4.09 mW
+     - 4.78 mW, derived in the plan
+   * - power goal, top with its partitions and SRAMs
+     - 71.6 mW
+     - 86.7 mW
+   * - host round trip at full slice rate, 1.25 GHz
+     - 54.4 ns (68 clk_link cycles)
+     - 76.8 ns (96 clk_link cycles)
+
+The derivative's partition outline comes from its first synthesis (30,021 cells, 4,031 um² of cell area) at
+62% utilization with the spare cells counted, and its die follows from the partition by the pitch rule (the
+Jacana-WBO plan, section Release 1.5). Its partition goal is derived in the plan from the base's power
+breakdown, and lies above the 4.5 mW target, which was set for a partition of 25 entries. The measured
+outlines and power of both configurations are in run record Release 1.5.
+
+What differs for the chip is the outline, the positions of the pins along the north and south edges, the power
+and the host round trip that each configuration keeps at full slice rate (section Speed grades). Ports, pin
+edges and layers, clocks, modes, port budgets, exceptions, the power grid rules and the set of hand-off views
+are the same in both, so the rest of this document holds for both unless it names a configuration.
+
+Firmware tells the two apart by ``PARAMS[5:0]``, which reads the table depth (0x19 or 0x20). ``ID`` reads the
+same in both.
+
+Building each configuration
+---------------------------
+
+Every make target builds the base unless ``CONFIG=e32`` is given, which builds the derivative in
+``build/e32`` under its own sign-off names, with the define of its design descriptions. A target name with the
+prefix ``e32-`` does the same (``make e32-handoff``).
+
+================================== =========================================================================
+command                            result
+================================== =========================================================================
+``make signoff``                   the base from the RTL to GDS, its whole sign-off and checks, in ``build``
+``make signoff CONFIG=e32``        the same for the derivative, in ``build/e32``
+``make signoff-both``              both, one after the other, the derivative even where the base fails
+``make handoff``                   the base's hand-off views, in ``build/handoff``
+``make handoff CONFIG=e32``        the derivative's hand-off views, in ``build/e32/handoff``
+================================== =========================================================================
+
+The proof of the RTL against release 1.4.1 (``make rtl-equiv``) runs in the base only, since release 1.4.1 has
+25 entries.
+
 Instantiation
 =============
 
@@ -18,7 +100,8 @@ standard cell of the kit.
 instance                          module             content
 ================================= ================== ====================================================
 ``u_part0`` to ``u_part7``        ``wbo_part``       one hardened partition layout, placed eight times in
-                                                     R0, with ``ENTRIES`` = 25 fixed in the layout
+                                                     R0, with the configuration's ``ENTRIES`` fixed in the
+                                                     layout
 ``u_ram0`` to ``u_ram7``          ``wbo_line_ram``   the wrapper of one ``fakeram7_64x256`` SRAM macro
 ``u_reset``, ``u_phase``          ``wbo_top_*``      link reset synchronizer and pipeline, phase reference
 ``u_req_arb``, ``u_data_arb``     ``wbo_top_*``      request and data arbiters over the partitions
@@ -27,21 +110,25 @@ instance                          module             content
 ``u_config_sync``                 ``wbo_sync``       two-stage synchronizer of ``CONFIG`` into clk_link
 ================================= ================== ====================================================
 
-The RTL of the block, for chip simulation, is the file list of the design description of ``wbo_top``. In the
-RTL ``scan_out`` is tied to 0. Only the netlists carry the scan chains.
+The RTL of the block, for chip simulation, is the file list of the configuration's design description of the
+top, compiled with the defines that the description gives. The derivative needs ``WBO_ENTRIES=32``, and
+without it the same files build the base. In the RTL ``scan_out`` is tied to 0. Only the netlists carry the
+scan chains.
 
 Outline and pins
 ================
 
-The outline is 508.194 x 171.990 um (87,404 um², aspect ratio 2.95), with its origin at the lower left. These
-are the figures of the routed top of release 1.2 and of its whole sign-off run recorded in
-``runs/signoff.csv``, within the outline limit of 90,000 um². The eight partitions stand in a row along the
-north edge at a pitch of 64.512 um, partition N at x = 0.864 + 64.512 N um, with their lower edges about
-56.8 um above the origin. The SRAMs stand in a band along the south edge, each under its partition, with the
+The base's outline is 508.194 x 171.990 um (87,404 um², aspect ratio 2.95), with its origin at the lower left.
+These are the figures of the routed top of release 1.2, which releases 1.3 and 1.4 keep, and of its whole
+sign-off run recorded in ``runs/signoff.csv``, within the outline limit of 90,000 um². The eight partitions
+stand in a row along the north edge at a pitch of 64.512 um, partition N at x = 0.864 + 64.512 N um, with their
+lower edges about 56.8 um above the origin. The derivative's outline is 558.900 x 185.220 um (103,519 um², aspect ratio 3.02)
+within its limit of 110,000 um², with its partitions at a pitch of 70.848 um. The SRAMs stand in a band along the south edge, each under its partition, with the
 column logic beside them. The standard-cell rows (0.27 um, site 0.054 um) run the whole width and stop one
 row short of the north and south edges, so that the grid ends clear of the pins there.
 
-Pins stand on the north and south edges only. The table is listed from the routed top of release 1.2.
+Pins stand on the north and south edges only, on the same layers and in the same order in both
+configurations. The table is listed from the base's routed top of release 1.2.
 
 ======= ====== ====== ============================================================================
 edge    layer  pins   place (x from the west edge)
@@ -62,7 +149,9 @@ The slice pins of slice N run from west to east in this order: ``slcN_hdr[0]`` t
 ``slcN_valid``. Their spacing is about 90 nm on average, two and a half M3 tracks. On the south edge the
 pin placer chooses M3 or M5 for each pin. It keeps ``d2h_data_payload``, ``d2h_req_addr``,
 ``h2d_req_addr``, ``apb_pwdata``, ``apb_prdata``, ``scan_in`` and ``scan_out`` each in bit order, and
-places the rest freely in the range. The LEF abstract of the hand-off gives every pin's exact shape.
+places the rest freely in the range. In the derivative the north pins of each slice stand above its partition
+at the wider pitch, and the south pins stand at the center of its wider south edge, so every x position
+differs from the table. The LEF abstract of each configuration's hand-off gives every pin's exact shape.
 
 Layers and keep-outs
 --------------------
@@ -82,8 +171,9 @@ M8, M9  not used                                                                
 
 The block sets no halo of its own outside the outline. Every row ends in an end cap at the east and west
 edges, and the pins lie at the outline, so the chip reaches each pin from outside on the pin's own layer.
-The north edge is dense. Each slice must bring its 579 wires to a 52 um stretch of M3 pins above its
-partition, so a slice is best placed straight north of its partition, in slice order from west to east.
+The north edge is dense. Each slice must bring its 579 wires to the stretch of M3 pins above its partition
+(52 um in the base, wider in the derivative), so a slice is best placed straight north of its partition, in
+slice order from west to east.
 
 Clocks
 ======
@@ -105,18 +195,21 @@ The sign-off grade of release 1.3 is 1.25 GHz, with clk_link at 800 ps. Releases
 at 1.0625 GHz (941 ps), and the layout of release 1.3 serves a part at that speed as well. The port budgets in
 this document are outside the block and keep their values at both speeds.
 
-With ``ENTRIES`` = 25 a slice keeps one line per clk_slc cycle only while the host pulls each line soon enough
-after its request. The host round trip that still gives full slice rate is 25 clk_slc cycles less the block's
-own 25 clk_link cycles.
+A slice keeps one line per clk_slc cycle only while the host pulls each line soon enough after its request. The
+host round trip that still gives full slice rate is ``ENTRIES`` clk_slc cycles less the block's own 32
+clk_link cycles, as the bench's far-host phase measures them.
 
-=========== ============================= ============================
-speed grade 25 clk_slc less 25 clk_link   host round trip at full rate
-=========== ============================= ============================
-1.25 GHz    25 x 3.2 - 25 x 0.8 ns        60.0 ns
-1.0625 GHz  25 x 3.764 - 25 x 0.941 ns    70.6 ns
-=========== ============================= ============================
+==================== ==================================== ======== ==========
+speed grade          ``ENTRIES`` clk_slc less 32 clk_link base     derivative
+==================== ==================================== ======== ==========
+1.25 GHz             ``ENTRIES`` x 3.2 - 32 x 0.8 ns      54.4 ns  76.8 ns
+1.0625 GHz           ``ENTRIES`` x 3.764 - 32 x 0.941 ns  64.0 ns  90.3 ns
+==================== ==================================== ======== ==========
 
-A host that pulls 65 ns after the request limits the 1.25 GHz part to about 18.8 GB/s per slice.
+A host that answers 88 clk_link cycles (70.4 ns) after each request limits the base at 1.25 GHz to about
+16.67 GB/s per slice, 25 lines in a round trip of 120 cycles, while the derivative keeps the full rate
+(20.00 GB/s). The testbench's two-slice streaming run measures this case as ``FIGURE far_host_slice_gbps`` (see
+run record Release 1.5).
 
 The hand-off views are timed at 800 ps. Each level's Liberty views are written from its functional constraints
 at that period, one corner per session, the resolved SDCs carry the same period, and the readback times the
@@ -335,8 +428,8 @@ The chip's grid joins them from M8 with V7 vias, anywhere along the straps.
 ========= ======= ========== ====== ======= ====== ====== ==============================================
 level     layer   direction  width  spacing pitch  offset where
 ========= ======= ========== ====== ======= ====== ====== ==============================================
-top       M7      vertical   0.544  0.256   7.296  1.864  whole die, the supply pins, nine pairs to a
-                                                          partition pitch
+top       M7      vertical   0.544  0.256   7.296  1.864  whole die, the supply pins, about nine pairs
+                                                          to a partition pitch (ten in the derivative)
 top       M6      horizontal 0.288  0.096   5.4    0.513  band, channel and the strip above
 top       M5      vertical   0.12   0.072   5.4    0.3    band, channel and the strip above
 top       M5      vertical   0.12   0.072   5.4    1.0    over each SRAM, to its M4 supply stripes
@@ -368,6 +461,10 @@ Each SRAM counts its typical Liberty view's power (0.85 mW on the workload, with
 enable) plus the 3.0 mW that the limits add to each instance, so the SRAMs' part of the drop and the power
 are estimates.
 
+The derivative's grid follows the same rules over its larger outline. Its partitions draw more for their
+larger tables, and its goals are given in section Configurations. The power and IR drop of both
+configurations' release runs are in run record Release 1.5.
+
 Scan
 ====
 
@@ -386,7 +483,9 @@ bits      clock     chains  content
 
 The chain lengths below are traced from the routed netlists of release 1.3 by the scan shift simulation
 (``make scan``, chain files ``build/sim/scan/part.chains`` and ``top.chains``), which passed through all 36
-chains. The longest chain, 1,266 flops, takes 12.7 us to load at 100 MHz.
+chains. The longest chain, 1,266 flops, takes 12.7 us to load at 100 MHz. These are the base's figures. The
+derivative's partition holds more flops for its seven extra entries, so its four chains are longer, and the
+scan shift simulation of its release run traces them in ``build/e32/sim/scan`` (run record Release 1.5).
 
 ========================== ========== ============================================
 chains                     flops      note
@@ -410,42 +509,51 @@ keep ``link_rst_n`` low for at least 32 clk_link cycles and ``presetn`` for at l
 Spare cells and metal-only changes
 ==================================
 
-From release 1.4 both levels hold spare clusters for changes after the base layers: the partition 8 clusters
-(290 cells, 1.1% of its standard cells), the top 50 clusters (961 cells, 6.7%), every standard cell within 27 um
-of a full cluster. Each cluster holds inverters, a buffer, two- and three-input NAND and NOR gates, an AOI21, an
-OAI21, an XOR2, an AOI22 (the multiplexer's AOI form), tie-high and tie-low cells, and one spare flop for each
-clock domain whose registers stand around it, all in the kit's ``_SRAM`` flavour, inputs on the cluster's
-tie-low cell, outputs open, and each spare flop a sink of its domain's clock tree. Spare flops sit on no scan
-chain. Spare cells are named ``spare_c<cluster>_<cell>_<n>``; ``make spare-inventory`` lists them by cluster.
+Both levels of both configurations hold spare clusters for changes after the base layers, placed by the rules
+of release 1.4 with every standard cell within 27 um of a full cluster. Each cluster holds inverters, a buffer,
+two- and three-input NAND and NOR gates, an AOI21, an OAI21, an XOR2, an AOI22 (the multiplexer's AOI form),
+tie-high and tie-low cells, and one spare flop for each clock domain whose registers stand around it, all in the
+kit's ``_SRAM`` flavour, inputs on the cluster's tie-low cell, outputs open, and each spare flop a sink of its
+domain's clock tree. Spare flops sit on no scan chain. Spare cells are named ``spare_c<cluster>_<cell>_<n>``, and
+``make spare-inventory`` lists them by cluster. In release 1.4 the partition held 8 clusters (290 cells, 1.1% of
+its standard cells) and the top 50 (961 cells, 6.7%). The counts of release 1.5's layouts are in run record
+Release 1.5. Release 1.4.1's function is in the RTL from release 1.5, so every spare of these layouts is free.
 
-A later metal-only change of the top is made as release 1.4.1's was:
+A later metal-only change of the top is made by the method of release 1.4.1, with the scripts in
+``flow/metal_eco``:
 
 #. The change is written gate by gate on the spares' cells, in terms of existing registers (their output QN or
-   the net on their D pin), port buffers and its own nets (``eco/status_error.change`` is the example).
-#. ``make spare-map`` maps it onto the nearest free spares of the routed top and writes the edits and the map.
-   A gate that finds no free spare of its kind stops the map: the change must then be written with the kinds that
-   remain.
-#. The stage of the change (``make eco-layout``) applies only connections, refuses any edit that adds, removes,
-   moves or resizes a cell, routes the changed nets with every other net held, and compares every untouched net
-   with the start.
-#. The change's sign-off configuration holds the result to a frozen table from the released top. Each changed
-   net is routed again whole, so the masks that a change costs are those of every layer that its nets used
-   (release 1.4.1: M1 to M7 and V1 to V6).
+   the net on their D pin), port buffers and its own nets. Release 1.4.1's change,
+   ``tests/cases/status_error.change`` (31 gates and 3 flops), is the example.
+#. ``make spare-map SPARE_MAP_CHANGE=<file>`` maps it onto the nearest free spares of the routed top and writes
+   the edits and the map in ``spare_map`` of the build folder. A gate that finds no free spare of its kind stops
+   the map, and the change must then be written with the kinds that remain.
+#. ``make eco-compare`` runs the stage of the change on the routed and filled top. The edit applies only
+   connections and refuses any edit that adds, removes, moves or resizes a cell (``make eco-edit-bad`` shows the
+   refusal). The changed nets are routed with every other net held, their wiring is spliced into the start
+   database, and every cell, pin, supply net and untouched net of the result is compared with the start.
+   ``ECO_LAYERS`` names the layers that the changed nets may use, and ``make eco-gds`` streams the result.
+#. The change needs a sign-off configuration of its own that holds the result to a frozen table from the
+   released top, as release 1.4.1's ``wbo_top_eco`` did. Each changed net is routed again whole, so the masks
+   that a change costs are those of every layer that its nets used (release 1.4.1: M1 to M7 and V1 to V6).
 
-After release 1.4.1 the top's spares are those of release 1.4 less the change's 31 gates and 3 flops. Cluster 0,
-at the APB and status registers, keeps 24 of its 39 spares, one pclk flop among them and no clk_link flop;
-cluster 1 keeps 30 of 37 with both of its clk_link flops; clusters 11, 27, 28 and 47 give 7, 3, 1 and 1 gates;
-the other 44 top clusters and every partition cluster keep all of theirs. The change's three flops are not on a
-scan chain, so they are not scan-tested.
+``make signoff`` maps release 1.4.1's change onto the routed top of each configuration, as a check that a change
+of that size still finds its spares. Release 1.4.1 itself, with its patches, its configuration ``wbo_top_eco``
+and its hand-off, stays at its commit, 2e585b1 (run record Release 1.4.1). Rebuilt from there, its sign-off now
+fails the lock item, as the sign-offs of releases 1.0 to 1.3 do, because the specification's lock now holds
+the derivative's limits and no longer those of ``wbo_top_eco``.
 
 Hand-off views
 ==============
 
-``make handoff`` collects the views below into ``build/handoff`` with a manifest of every file, the stage that
-made it and the commit, and reads each view back once in a session of its own (``READBACK.txt`` beside the
-manifest). The hand-off of each release is built from its released layouts, and its run record quotes the
-manifest. ``make handoff-eco`` does the same for release 1.4.1 in ``build/handoff_eco``: release 1.4's partition
-and the changed top, whose parasitics come from release 1.4.1's own sign-off run.
+``make handoff`` collects the views below of one configuration into ``handoff`` of its build folder
+(``build/handoff`` for the base, ``build/e32/handoff`` with ``CONFIG=e32``) with a manifest of every file, the
+stage that made it and the commit, and reads each view back once in a session of its own (``READBACK.txt``
+beside the manifest). The parasitics come from the configuration's own sign-off run. The hand-off of each
+release is built from its released layouts, and its run record quotes the manifest.
+
+Both configurations name their cells ``wbo_top`` and ``wbo_part`` in every view, so a chip must take all of the
+block's views from one configuration's folder.
 
 ===================== ===================================== ============================================
 view                  corners or modes                      note
@@ -494,3 +602,4 @@ The open items that concern the integrator are listed here. The README lists the
 * One partition mutant (a slice-kind register load, which two equivalence runs did not decide) and one top
   mutant in a pair-state row of the table survive the release's draws. Neither changes an output in any bench
   run.
+* The derivative's partition goal of 4.78 mW lies above the 4.5 mW target, which was set for 25 entries.

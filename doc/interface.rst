@@ -6,6 +6,12 @@ This document specifies what is seen at the ports of ``wbo_top`` and ``wbo_part`
 registers. The structure behind it is described in the Jacana-WBO plan. Numbers that a testbench needs
 are given here once.
 
+From release 1.5 the unit is built in two configurations from one RTL: the base, whose partitions hold 25
+table entries, and a derivative with 32. ``ENTRIES`` below is the depth of the configuration at hand. The
+ports and registers are the same in both, and ``PARAMS`` reads the depth. Everything else that the depth
+changes at the ports is listed in the section Configurations. Against release 1.4.1, only the values of ``ID``
+and the new ``PARAMS`` differ at the ports and registers of the base.
+
 Conventions
 ===========
 
@@ -534,9 +540,10 @@ GO_ERR_WritePull.
    * - slice header ``hdr[63:49]``
      - reserved, ignored
    * - command ID (cqid)
-     - ``{partition[2:0], entry[4:0]}``
+     - ``{partition[2:0], entry[4:0]}``, entries 0 to ``ENTRIES`` - 1
    * - SRAM word
-     - ``{entry[4:0], half}``, half 0 holds ``slc_line[255:0]``
+     - ``{entry[4:0], half}``, half 0 holds ``slc_line[255:0]``. The base uses words 0 to 49, the derivative
+       all 64
    * - data beats
      - chunk 0 carries ``slc_line[255:0]``, chunk 1 ``slc_line[511:256]``
 
@@ -550,7 +557,8 @@ A line is taken at every ``clk_slcN`` rising edge that samples ``slcN_valid`` an
 ``slcN_ready`` is a clk_slc register. It is high when the partition has a free ingress line and fewer than
 ``ENTRIES`` lines in total (valid entries plus ingress lines not yet allocated), counting the line taken at
 the edge that loads it. It can fall without a transfer. With the table not full and ``d2h_data`` not
-backed up, the port takes one line per clk_slc cycle (20 GB/s at 1.25 GHz).
+backed up, the port takes one line per clk_slc cycle (20 GB/s at 1.25 GHz). Whether the table stays below
+``ENTRIES`` at that rate depends on how soon the host answers (see Configurations).
 
 Requests
 --------
@@ -820,7 +828,8 @@ Errors
    * - H2D request opcode not SnpData, SnpInv or SnpCur
      - dropped at the top without a response, ``ERROR`` bit 1, its credit is returned, still counted
        in ``SNOOP_COUNT``
-   * - response to an entry that is not valid, or whose number is ``ENTRIES`` or more
+   * - response to an entry that is not valid, or whose number is ``ENTRIES`` or more (25 to 31 in the
+       base)
      - ignored by the partition, ``err_rsp``
    * - response to an entry not yet offered (a cancelled entry included)
      - ignored, ``err_rsp``
@@ -836,6 +845,50 @@ responses of one clk_trk cycle are ignored.
 An ignored response leaves the entry as it was. In release 1.0 a GO_ERR_WritePull is dropped as a bad
 opcode, so its entry waits, without sending data, until the next link reset. A response that names a reused entry number cannot be told
 from a correct one.
+
+Configurations
+==============
+
+The base and the derivative differ only in ``ENTRIES``. The command ID keeps its 5-bit entry field in both,
+so no port changes width, and every cycle rule of this document holds in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - base
+     - derivative
+   * - sign-off names
+     - ``wbo_part``, ``wbo_top``
+     - ``wbo_part_e32``, ``wbo_top_e32``
+   * - ``ENTRIES``, read in ``PARAMS[5:0]``
+     - 25 (0x19)
+     - 32 (0x20)
+   * - entry numbers in ``req_entry``, ``dsend_entry`` and the command ID
+     - 0 to 24
+     - 0 to 31
+   * - lines a partition holds at most, valid entries and ingress lines not yet allocated together
+     - 25
+     - 32
+   * - H2D response to entry 25 to 31
+     - unexpected (``err_rsp``, ``ERROR`` bit 2 and the partition's bit in ``ERROR[15:8]``), as in earlier
+       releases
+     - handled as for any other entry
+   * - host round trip (request at the pins to its GO and pull) that keeps one line per clk_slc cycle
+     - 68 clk_link cycles (54.4 ns)
+     - 96 clk_link cycles (76.8 ns)
+   * - slice rate with a host that answers 88 clk_link cycles (70.4 ns) after each request
+     - 16.67 GB/s
+     - 20.00 GB/s
+
+A line holds its entry for 32 clk_link cycles of the unit's own work plus the host's round trip. A slice at full
+rate brings a line every 4 clk_link cycles, so a partition keeps that rate while the round trip is at most
+4 x ``ENTRIES`` - 32 cycles. Beyond that it sends ``ENTRIES`` lines per round trip: with the host at 88 cycles the
+base sends 25 lines of 64 bytes in 120 cycles (96 ns). The derivation is in the Jacana-WBO
+plan, section Release 1.5. The two-slice streaming run of the testbench ends with a phase in which the host
+answers 88 cycles after each request, and prints the slice rate of that phase as
+``FIGURE far_host_slice_gbps`` (see run record Release 1.5). The derivative's limits hold it to 19.9 GB/s.
 
 APB registers
 =============
@@ -862,7 +915,8 @@ from an earlier access.
      - ID
      - RO
      - pclk
-     - 0x5742_4F02 from release 1.4.1, 0x5742_4F01 before. [7:0] is the revision
+     - 0x5742_4F03 from release 1.5 in both configurations, 0x5742_4F02 in release 1.4.1, 0x5742_4F01
+       before. [7:0] is the revision
    * - 0x004
      - CONFIG
      - RW
@@ -876,6 +930,12 @@ from an earlier access.
      - pclk
      - [0] link domain in reset, as synchronized into pclk. [1] from release 1.4.1: ``ERROR`` holds a set
        bit, read 0 while [0] reads 1 (see below). Other bits read 0
+   * - 0x00C
+     - PARAMS
+     - RO
+     - pclk
+     - from release 1.5. [5:0] ``ENTRIES``, the table depth of each partition: 0x19 in the base, 0x20 in
+       the derivative. Other bits read 0
    * - 0x010
      - REQ_COUNT
      - RO
@@ -910,10 +970,16 @@ synchronizer and ANDed with the inverse of ``STATUS[0]``. It follows ``ERROR`` o
 three pclk cycles late, and it completes in the first access cycle like every pclk register, so firmware can
 poll it during a link reset, when a read of ``ERROR`` ends with an error. The AND keeps ``STATUS`` from reading
 0x3: on a link reset ``STATUS[0]``'s synchronizer can see the reset up to a clk_link cycle before the OR's
-register has cleared. Releases up to 1.4 read 0 in ``STATUS[1]``.
+register has cleared. Releases up to 1.4 read 0 in ``STATUS[1]``. Release 1.4.1 made the bit from spare cells
+on release 1.4's routed top, and from release 1.5 the RTL builds it in both configurations, with the OR in
+``u_status.error_any_q``. Its behaviour is unchanged.
+
+``PARAMS`` tells firmware which configuration it runs on, and like ``ID`` it completes in the first access
+cycle.
 
 The link-domain registers are cleared by the link reset. An unmapped address reads 0 with
-``apb_pslverr`` = 1. A write to a read-only register (the link-domain registers included) or to an
+``apb_pslverr`` = 1. From release 1.5 the unmapped words are those above 0x020, and before it 0x00C was
+unmapped too. A write to a read-only register (the link-domain registers and ``PARAMS`` included) or to an
 unmapped address is ignored and completes in the first access cycle with ``apb_pslverr`` = 1 and
 ``apb_prdata`` = 0. pclk sees the link reset through the top's own link-domain reset register and a
 two-stage synchronizer. While ``STATUS[0]`` is 1 a read of a link-domain register completes in the first

@@ -693,22 +693,24 @@ can give. In the ingress cycle model three lines keep one line per clk_slc cycle
 about 110 clk_link cycles, and two lines give 2/3 of that rate.
 
 ``ENTRIES`` bounds the round trip that a partition can sustain at full rate. At one line per clk_slc cycle,
-the 25 entries cover 25 clk_slc cycles from acceptance to retirement. The unit's own share of that is about
-25 clk_link cycles, and the rest is left for the host from request to pull (estimate).
+the 25 entries cover 25 clk_slc cycles from acceptance to retirement. The unit's own share of that was
+estimated at 25 clk_link cycles; the far-host phase of release 1.5's bench measures 32 (12 from a line taken to
+its request at the pins, 12 from the pull to the second data beat, 8 until the slice port takes a new line into
+the freed entry), and the rest is left for the host from request to pull.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - speed grade
-     - 25 clk_slc cycles less 25 clk_link cycles
+     - 25 clk_slc cycles less 32 clk_link cycles
      - host round trip at full slice rate
    * - 1.25 GHz
-     - 25 x 3.2 - 25 x 0.8 ns
-     - 60.0 ns
+     - 25 x 3.2 - 32 x 0.8 ns
+     - 54.4 ns (estimated at 60.0 ns before release 1.5)
    * - 1.0625 GHz (releases 1.0 to 1.2)
-     - 25 x 3.764 - 25 x 0.941 ns
-     - 70.6 ns
+     - 25 x 3.764 - 32 x 0.941 ns
+     - 64.0 ns (estimated at 70.6 ns)
 
 Pull to first data beat
 -----------------------
@@ -938,7 +940,9 @@ prefixes at the top are ``slc`` for slice ports, ``d2h_`` and ``h2d_`` for the C
 for APB. The testbench prints ``FIGURE link_gbps`` (data bytes on ``d2h_data`` per ns over the workload's
 steady window), ``FIGURE slice_gbps`` (the lowest slice port's accepted bytes per ns while its slice
 offers a line every cycle and the table has room) and ``FIGURE pull_to_data_cycles`` (the largest
-pull-to-first-beat latency of the uncontended latency run).
+pull-to-first-beat latency of the uncontended latency run). From release 1.5 the derivative's levels are
+``wbo_part_e32`` and ``wbo_top_e32``, and the two-slice streaming run prints ``FIGURE far_host_slice_gbps``
+(one slice's accepted bytes per ns behind a host that answers 88 clk_link cycles after each request).
 
 Release 1.3: the 1.25 GHz speed grade
 =====================================
@@ -1166,11 +1170,164 @@ by a two-stage synchronizer, and ANDed with the inverse of ``STATUS[0]``. The re
 synchronizer one foreign signal, as the sign-off's crossing check requires, and the AND keeps ``STATUS`` from
 reading 0x3 while ``STATUS[0]``'s synchronizer already sees a link reset and the OR's has not yet cleared.
 
-The change is written gate by gate in ``eco/status_error.change`` (31 gates and 3 flops). ``make spare-map``
-maps it onto the nearest free spares of the routed top, and writes the edits and the map. The stage of the
-change (``flow/wbo_top_eco``) applies only connections to release 1.4's routed and filled top, refuses any
-edit that adds, removes, moves or resizes a cell, routes the changed nets with every other net held as special
-wiring, and splices their wiring into the database. Release 1.4's RTL, bench, model and layout scripts stay as
-they are. The RTL, bench and model changes are patches in ``eco/``, which ``make eco-src`` applies to a copy in
-the build folder, and the change has its own sign-off configuration, ``wbo_top_eco``, with the top's limits and
-a frozen table that starts from release 1.4's routed top. The partition does not change.
+The change is written gate by gate in a change file (31 gates and 3 flops, now
+``tests/cases/status_error.change``). ``make spare-map`` maps it onto the nearest free spares of the routed top,
+and writes the edits and the map. The stage of the change (now ``flow/metal_eco``) applies only connections to
+release 1.4's routed and filled top, refuses any edit that adds, removes, moves or resizes a cell, routes the
+changed nets with every other net held as special wiring, and splices their wiring into the database. Release
+1.4.1's RTL, bench and model changes were patches on a copy of release 1.4's sources, with a sign-off
+configuration of its own, ``wbo_top_eco``, whose frozen table started from release 1.4's routed top. Those
+patches and that configuration stay at release 1.4.1's commit (2e585b1). The partition did not change.
+
+Release 1.5: release 1.4.1's function in the RTL, and a 32-entry derivative
+===========================================================================
+
+At 1.25 GHz the 25-entry table keeps full slice rate only while the host answers within 68 clk_link cycles
+(54.4 ns): a line holds its entry for 32 clk_link cycles of the unit's own work plus the host's round trip, and 25
+entries cover 25 clk_slc cycles of 4 clk_link cycles. The plan of release 1.5 took the unit's share as 25 cycles
+(75 and 103 cycles of host round trip); the bench's far-host phase measured 32. Hosts behind a CXL switch answer
+later. Release 1.5 adds a derivative with 32 entries, the depth that the requirements planned and the most that
+the 64x256 SRAM holds, which keeps full rate up to 96 clk_link cycles (76.8 ns). Ports, clocks, modes, memories
+and every target stay.
+
+Configurations
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 30 18 26
+
+   * - configuration
+     - ``ENTRIES``
+     - sign-off names, build folder
+     - ``ID``
+     - ``PARAMS``
+   * - base
+     - 25
+     - ``wbo_part``, ``wbo_top``; ``build``
+     - 0x5742_4F03
+     - 0x0000_0019
+   * - derivative
+     - 32
+     - ``wbo_part_e32``, ``wbo_top_e32``; ``build/e32``
+     - 0x5742_4F03
+     - 0x0000_0020
+
+Both come from one RTL, one bench and one flow. The modules keep their names, and the depth reaches the derivative
+through its design descriptions as the define ``WBO_ENTRIES``, which sets the default of ``ENTRIES``
+(``wbo_pkg::ENTRIES_DEFAULT``). ``make CONFIG=e32`` builds the derivative (``flow/config.mk``). The command ID
+stays ``{partition[2:0], entry[4:0]}``, so no port changes width.
+
+Release 1.4.1's function is built from the RTL in both configurations: ``STATUS[1]`` from the RTL's own clk_link
+register ``u_status.error_any_q`` and a two-stage synchronizer, ``ID`` revision 0x03, and the new read-only pclk
+register ``PARAMS`` at 0x00C, whose bits [5:0] give ``ENTRIES``. ``ID`` and ``PARAMS`` are the only changes that a
+register or port can see against release 1.4.1, so the base is proved equal at every register to release 1.4.1's
+patched RTL with one more patch that holds exactly these two changes (``tests/cases/rtl_equiv_id_params.patch``),
+and the proof is seen to fail on ``PARAMS`` one entry short. The base is a new layout with spares by the rules of
+release 1.4.
+
+Outline of the derivative
+-------------------------
+
+The first synthesis at 32 entries gives 30,021 cells (6,042 registers) and 4,031 um² of cell area, 25.6% more
+cells than the base's 23,911 (run record "The 32-entry derivative's first synthesis and placement"). Each entry
+adds about 130 flops with its two vector rows, and the vectors grow as the square of the depth. The base's rules
+give the outline: every flop counted as its scan twin, the spare clusters that the derived core takes (12, where
+release 1.2's core takes 8), 62% utilization in the 55:115 shape.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - base
+     - derivative
+   * - cell area with scan twins and spares
+     - 3,637 um²
+     - 4,518 um²
+   * - partition core
+     - 52.70 x 110.16 um (release 1.2's, kept)
+     - 59.08 x 123.39 um
+   * - partition die, with four rows of margin
+     - 54.864 x 112.320 um (6,162 um²)
+     - 61.236 x 125.550 um (7,688 um²)
+   * - partition pitch, width and 10 um rounded down to 0.576 um
+     - 64.512 um (112 pitches)
+     - 70.848 um (123 pitches)
+   * - top die
+     - 508.194 x 171.990 um, 2.95:1
+     - 558.900 x 185.220 um, 3.02:1 (103,519 um²)
+
+The die-area goals of the derivative (8,300 and 110,000 um²) are ceilings over these figures. Data flow, pin sides
+and macro orientations stay, and the wider columns leave the band more room for column logic beside each SRAM.
+
+Timing of the derivative
+------------------------
+
+Partition 0's clock and buses are 3.5 pitches from the center: 248.0 um in the derivative, 225.8 um in the base,
+22.2 um longer. The budgets of section Budgets stay, and the risks were measured at the first placement
+(``scripts/risk_paths.tcl``, same run record). The worst partition paths are the response decode into the
+per-entry send registers (+39.7 ps at placement, base +155.0), not the snoop match (+88.9 ps, with the address's
+fan-out to 32 x 46 comparator inputs), and the tracker's reductions sit at +105.7 ps. At the top the request bus of
+partition 0 into the request arbiter has +4.0 ps at placement (base +43.7) and closes by the top's repair; the read
+chains keep +169 ps, so the pull path keeps its 12 cycles without a new stage. The clk_trk tree has 34% more sinks
+(3,896). No RTL change was needed for the derivative's timing: the one-cycle snoop match and every fixed latency
+stay as in the base.
+
+Power goals of the derivative
+-----------------------------
+
+The goals are derived from the base partition's breakdown by module on the workload run (4.060 mW, layout of the
+same commit, ``make power-breakdown``). The parts that the depth leaves alone stay, the entry logic scales by
+32/25, the pair rows of the ordering vectors by (32/25)², the clock tree by the ratio of registers and the other
+cells by the ratio of synthesized cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 20 22
+
+   * - part of the base partition
+     - base mW
+     - scale
+     - derivative mW
+   * - ingress, line writer, divider and port buffers
+     - 1.363
+     - 1
+     - 1.363
+   * - table (without the pair rows), send, tracker, snoop, response
+     - 0.800
+     - 32/25
+     - 1.024
+   * - pair rows (``age_q``, ``same_q``)
+     - 0.089
+     - (32/25)²
+     - 0.145
+   * - clock tree buffers
+     - 1.178
+     - 6,042/5,062
+     - 1.406
+   * - other cells, repair and hold buffers
+     - 0.630
+     - 30,021/23,911
+     - 0.791
+   * - total
+     - 4.060
+     -
+     - 4.729
+
+The derivative's partition goal is 4.78 mW, the derived 4.73 mW with 1% for the spread between layouts. It lies
+above release 1.2's reduction target of 4.5 mW, which was set for the 25-entry partition. The top's 86.7 mW holds
+for both configurations; the base keeps release 1.4's goals of 4.09 and 71.6 mW. The workload run stays as it is
+and remains the only source of activity for power, so the base's figures compare with release 1.4's.
+
+Bench and host round trip
+-------------------------
+
+One bench serves both configurations. It reads ``PARAMS`` and checks the full table, the same-line pairs and the
+responses to entry numbers above the last entry against the configuration's depth. The two-slice streaming run
+ends with a far-host phase: the host answers 88 clk_link cycles (70.4 ns at 1.25 GHz) after each request, one
+slice streams long enough to fill the table and then to measure at least 200 lines, and the run prints
+``FIGURE far_host_slice_gbps``. The derivative must keep 19.9 GB/s there, and gives 20.00 GB/s. The base gives
+16.67 GB/s, 25 lines in a round trip of 120 clk_link cycles (88 of the host's and 32 of its own), which is its
+limit behind such a host; the plan's estimate of 17.7 GB/s took the unit's share as 25 cycles. The bench's mark
+is 99.5% of the lesser of full rate and the depth's rate with 32 own cycles (19.90 and 16.58 GB/s).
