@@ -58,13 +58,14 @@ e32-%:
 	$(MAKE) --no-print-directory CONFIG=e32 $*
 
 # every level from the RTL to GDS, then side by side the whole sign-off of each level with the flat timing and
-# the target check (and the path group report), and the spare inventory and map with the simulations on the layouts
-# (and the divider phase report); in the base, also the proof of the RTL against release 1.4.1 with its bad cases
+# the target check (and the path group report), and the spare inventory, the metal-only method end to end on the
+# routed top with release 1.4.1's change and a refused cell change, and the simulations on the layouts (and the
+# divider phase report); in the base, also the proof of the RTL against release 1.4.1 with its bad cases
 SIGNOFF_CHECKS_base = :rtl-equiv:rtl-equiv-bad
 .PHONY: signoff signoff-both
 signoff:
 	scripts/run_steps.sh part-final part-views top-final \
-	  part-signoff:top-signoff:flat:targets+spare-inventory:spare-map:scan:phase-report:xcheck$(SIGNOFF_CHECKS_$(CONFIG))
+	  part-signoff:top-signoff:flat:targets+spare-inventory:spare-map:eco-compare:eco-gds:eco-edit-bad:scan:phase-report:xcheck$(SIGNOFF_CHECKS_$(CONFIG))
 
 # both configurations, one after the other; the derivative runs even where the base fails
 signoff-both:

@@ -537,8 +537,10 @@ A later metal-only change of the top is made by the method of release 1.4.1, wit
    released top, as release 1.4.1's ``wbo_top_eco`` did. Each changed net is routed again whole, so the masks
    that a change costs are those of every layer that its nets used (release 1.4.1: M1 to M7 and V1 to V6).
 
-``make signoff`` maps release 1.4.1's change onto the routed top of each configuration, as a check that a change
-of that size still finds its spares. Release 1.4.1 itself, with its patches, its configuration ``wbo_top_eco``
+``make signoff`` runs the method end to end on the routed top of each configuration with release 1.4.1's change
+(map, edit, route, splice, compare and stream, in ``metal_eco`` of the build folder) and the refused cell change,
+as a check that a change of that size still finds its spares and that the stage still works; the changed top is
+not signed off. Release 1.4.1 itself, with its patches, its configuration ``wbo_top_eco``
 and its hand-off, stays at its commit, 2e585b1 (run record Release 1.4.1). Rebuilt from there, its sign-off now
 fails the lock item, as the sign-offs of releases 1.0 to 1.3 do, because the specification's lock now holds
 the derivative's limits and no longer those of ``wbo_top_eco``.

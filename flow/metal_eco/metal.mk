@@ -67,12 +67,3 @@ eco-edit-bad:
 	  $(call pnr_run,flow/metal_eco/metal_eco.tcl,$(ECO_OUT)/bad/edit.log); }
 	grep 'not a metal-only edit: resize' $(ECO_OUT)/bad/edit.log
 	test ! -e $(ECO_OUT)/bad/changed.txt
-
-# picture of the change: the changed top around the rewired nets, each highlighted (highlighting needs the GUI,
-# which runs offscreen)
-.PHONY: eco-picture
-eco-picture: $(ECO_OUT)/final/metal_eco.png
-$(ECO_OUT)/final/metal_eco.png: $(ECO_OUT)/final/wbo_top.gds flow/metal_eco/picture.tcl
-	PICTURE_DEF=$(ECO_OUT)/final/wbo_top.def PICTURE_NETS=$(ECO_OUT)/changed.txt PICTURE_OUT=$@ PICTURE_WIDTH=1600 \
-	  QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_PICTURE_LEFS) $(TOP_KIT)/lef/fakeram7_64x256.lef $(PART_LEF)" \
-	  openroad -no_splash -gui -threads $(THREADS) -exit flow/metal_eco/picture.tcl > $(ECO_OUT)/final/picture.log 2>&1
