@@ -36,7 +36,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: test unit function-part function-top top-early e32-function
 
 test:
-	scripts/run_steps.sh $(CI_STEPS)
+	STEP_LOGS=$(BUILD)/steps scripts/run_steps.sh $(CI_STEPS)
 
 unit:
 	python3 -m pytest -q tests
@@ -64,7 +64,7 @@ e32-%:
 SIGNOFF_CHECKS_base = :rtl-equiv:rtl-equiv-bad
 .PHONY: signoff signoff-both
 signoff:
-	scripts/run_steps.sh part-final part-views top-final \
+	STEP_LOGS=$(BUILD)/steps scripts/run_steps.sh part-final part-views top-final \
 	  part-signoff:top-signoff:flat:targets+spare-inventory:spare-map:eco-compare:eco-gds:eco-edit-bad:scan:phase-report:xcheck$(SIGNOFF_CHECKS_$(CONFIG))
 
 # both configurations, one after the other; the derivative runs even where the base fails

@@ -1,4 +1,5 @@
 name,figure,value
+wbo_part,bench_far_host_slice_gbps,16.67
 wbo_part,bench_link_gbps,40
 wbo_part,bench_pull_to_data_cycles,12
 wbo_part,bench_slice_gbps,20
@@ -14,6 +15,22 @@ wbo_part,setup_slack_ns,0.093082
 wbo_part,synth_cells,23911
 wbo_part,timed_endpoints,21086
 wbo_part,wire_length_um,197655
+wbo_part_e32,bench_far_host_slice_gbps,20
+wbo_part_e32,bench_link_gbps,40
+wbo_part_e32,bench_pull_to_data_cycles,12
+wbo_part_e32,bench_slice_gbps,20
+wbo_part_e32,cell_area_um2,4835.94
+wbo_part_e32,core_area_um2,7289.39
+wbo_part_e32,die_area_um2,7688.18
+wbo_part_e32,excepted_endpoints,0
+wbo_part_e32,exceptions,2
+wbo_part_e32,hold_slack_ns,0.004978
+wbo_part_e32,period_ns,0.8
+wbo_part_e32,power_mw,4.42322
+wbo_part_e32,setup_slack_ns,0.095297
+wbo_part_e32,synth_cells,30021
+wbo_part_e32,timed_endpoints,25048
+wbo_part_e32,wire_length_um,277243
 wbo_top,bench_link_gbps,40
 wbo_top,bench_pull_to_data_cycles,12
 wbo_top,bench_slice_gbps,20
