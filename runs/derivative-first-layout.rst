@@ -74,10 +74,12 @@ about 31,000.
 First placement, by risk
 ------------------------
 
-``scripts/risk_paths.tcl`` reads each level's placed database (after timing repair, before the clock tree, with
-ideal clocks and wires estimated from placement) and lists the worst setup slack of every pair of units
-between which paths lie within 200 ps of failing, with the count of endpoints under 50 ps. The same script ran
-on the base's placement of the same commit.
+``scripts/risk_paths.tcl`` (``make part-risks`` and ``make top-risks``, with ``CONFIG=e32`` for the derivative)
+reads each level's placed database (after timing repair, before the clock tree, with ideal clocks and wires
+estimated from placement) and lists the worst setup slack of every pair of units between which paths lie within
+200 ps of failing, with the count of endpoints under 50 ps. The figures below are of the layouts of commit
+545f833, which the release run rebuilds; the same script ran on the base's placement of that commit. "Over 200"
+means that no path of the pair lies within 200 ps.
 
 .. list-table::
    :header-rows: 1
@@ -87,74 +89,90 @@ on the base's placement of the same commit.
      - paths (from > to)
      - base, ps
      - derivative, ps
-     - endpoints under 50 ps
+     - derivative's endpoints under 50 ps
    * - snoop match across the entries in one clk_trk cycle
-     - ``u_snoop`` > ``u_send``, ``u_table``
-     - over 200
-     - +88.9, +95.4
+     - ``u_snoop`` address > ``u_send``, ``u_table``; table > snoop result
+     - over 200; over 200
+     - over 200; +103.2
      - 0
    * - tracker reductions
-     - ``u_table`` > ``u_tracker``, ``u_send``
-     - over 200, +177.4
-     - +105.7, +121.2
+     - ``u_table`` > ``u_tracker``
+     - over 200
+     - +122.4
      - 0
+   * - entry state and the oldest-entry select
+     - ``u_table`` > ``u_send``, ``u_table``
+     - +177.4, +173.0
+     - +50.0, +65.2
+     - 1
    * - response decode into the entries
-     - ``u_response`` > ``u_send``, ``u_table``
-     - +155.0, +159.6
-     - +39.7, +76.1
-     - 13
+     - ``u_response`` > ``u_send``
+     - +155.0
+     - +30.0
+     - 3
    * - sideways request bus to the center
      - partition pins > ``u_req_arb``
      - +43.7
-     - +4.0
-     - 27 (base 5)
+     - -19.9
+     - 79 of 84 (base 5)
    * - snoop results at their fixed latency
      - partition pins > ``u_snoop``
      - +82.7
-     - +47.3
-     - 3
+     - +24.6
+     - 8
    * - read chains (pull to first data beat)
      - ``u_ram*`` > ``u_data_arb``
      - +150.1
-     - +169.2
+     - +146.1
      - 0
    * - data arbiter and its grants
      - ``u_data_arb`` > ``u_data_arb``, partition pins
      - +57.4, +192.3
-     - +37.2, +50.0
-     - 8
+     - +34.4, +81.9
+     - 3
 
-The clock trees gain sinks in the partition: 3,896 registers on clk_trk (base 2,913, +34%) and 6,054 clock
+The clock trees gain sinks in the partition: 3,897 registers on clk_trk (base 2,913, +34%) and 6,055 clock
 pins reached from clk_link in all (base 5,072, +19%); clk_slc is unchanged at about 1,694, and the top keeps
-1,366 clk_link and 56 pclk sinks.
+1,367 clk_link and 56 pclk sinks.
 
-No risk needed an RTL change. The worst paths of the partition are the response decode into the per-entry
-send registers, not the snoop match, and the sideways request bus of partition 0, 22 um further from the center,
-closes by the top's placement and repair. The one-cycle snoop match and every fixed latency stay as they are,
-and no stage was added on the pull path.
+The request bus from partition 0, 22 um further from the center, is the one path that fails at placement:
+``u_part0/req_valid`` into the request arbiter's credit registers misses by 19.9 ps with ideal clocks and
+estimated wires. The top's clock tree and its repair on global routes close it; the signed-off top has +58.0 ps of
+setup slack in the record run. No risk needed an RTL change: the one-cycle snoop match, every fixed latency and
+the pull path's 12 cycles stay as in the base. The partition's worst paths are the response decode and the entry
+state into the per-entry send registers, not the snoop match.
+
+An earlier placement of the derivative, from a floorplan that still counted its spare clusters on release 1.2's
+core (8 clusters, before commit 2bcf3fc), gave the same picture: +39.7 ps for the response decode, +88.9 ps for the
+snoop match and +105.7 ps for the tracker; its top was placed before the fix of ``PARAMS`` (commit 46d2077) and
+had +4.0 ps on the request bus.
 
 After the flow
 --------------
 
-Both configurations went through the whole flow on the first attempt. The stage reports of the final databases
-(extracted parasitics, flow's own timing, propagated clocks):
+Both configurations went through the whole flow on the first attempt, and the whole sign-off of each level
+passed in the record runs of commit 545f833's layouts (``make signoff SIGNOFF_FLAGS=--record``, with
+``CONFIG=e32`` for the derivative):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - figure, final stage
+   * - sign-off figure
      - base
      - derivative
-   * - partition setup, slow corner (worst group)
-     - +71.3 ps (clk_trk), clk_link +130.9 ps
-     - +75.7 ps (clk_trk), clk_link +90.2 ps
-   * - partition hold, fast corner
-     - +6.5 ps
-     - +5.5 ps
-   * - top setup, slow corner
-     - +89.4 ps
-     - +74.2 ps
-   * - top hold, fast corner
-     - +6.2 ps
-     - +5.1 ps
+   * - partition setup and hold slack
+     - +93.1 ps, +6.2 ps
+     - +95.3 ps, +5.0 ps
+   * - partition power (goal)
+     - 4.065 mW (4.09)
+     - 4.423 mW (4.78)
+   * - top setup and hold slack
+     - +77.5 ps, +6.5 ps
+     - +58.0 ps, +5.8 ps
+   * - top power with partitions and SRAMs (goal)
+     - 70.90 mW (71.6)
+     - 74.07 mW (86.7)
+
+The derivative's partition draws 4.42 mW against the 4.73 mW that the plan derived from the base's breakdown,
+since its clock tree and its other cells grew less than the ratios that the derivation used.

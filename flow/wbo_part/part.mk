@@ -140,3 +140,10 @@ part-signoff-timing: $(PART)/final/wbo_part.gds
 part-signoff: $(PART)/final/wbo_part.gds $(PART)/views/done
 	signoff run signoff/$(PART_SO).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PART_SO) > $(PART)/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(PART)/signoff.log; exit $$status
+
+# the worst placed paths by unit and the clock sinks (the plan's timing risks of the derivative)
+.PHONY: part-risks
+part-risks: $(PART)/place/wbo_part.def
+	RISK_LEVEL=part RISK_DB=$(PART)/place/wbo_part.odb RISK_OUT=$(PART)/place/risks.txt PART_BUILD=$(PART) \
+	  $(call pnr_run,scripts/risk_paths.tcl,$(PART)/risks.log)
+	cat $(PART)/place/risks.txt

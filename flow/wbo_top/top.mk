@@ -91,3 +91,10 @@ $(BUILD)/wbo_part/final/wbo_part.png: $(PART_DEF) flow/wbo_top/picture.tcl
 top-signoff: $(TOP_BUILD)/final/wbo_top.gds
 	signoff run signoff/$(TOP_SO).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP_SO) > $(TOP_BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -5 $(TOP_BUILD)/signoff.log; exit $$status
+
+# the worst placed paths by unit and the clock sinks (the plan's timing risks of the derivative)
+.PHONY: top-risks
+top-risks: $(TOP_BUILD)/place.odb
+	$(TOP_ENV) RISK_LEVEL=top RISK_DB=$(TOP_BUILD)/place.odb RISK_OUT=$(TOP_BUILD)/risks.txt \
+	  $(call pnr_run,scripts/risk_paths.tcl,$(TOP_BUILD)/risks.log)
+	cat $(TOP_BUILD)/risks.txt
