@@ -174,5 +174,8 @@ passed in the record runs of commit 545f833's layouts (``make signoff SIGNOFF_FL
      - 70.90 mW (71.6)
      - 74.07 mW (86.7)
 
-The derivative's partition draws 4.42 mW against the 4.73 mW that the plan derived from the base's breakdown,
-since its clock tree and its other cells grew less than the ratios that the derivation used.
+The derivative's partition draws 4.42 mW against the 4.73 mW that the plan derived from the base's breakdown
+(``make power-breakdown`` on both record runs). Its clock tree buffers draw 1.273 mW, 8% more than the base's
+where the derivation took the registers' 19%; the pair rows 0.116 mW, 31% more where it took 64%, since each row
+sits behind its own clock gate; and the tracker and snoop units did not grow (0.140 and 0.136 mW), while the port
+buffers grew from 0.164 to 0.212 mW.
