@@ -88,7 +88,31 @@ command                            result
 ================================== =========================================================================
 
 The proof of the RTL against release 1.4.1 (``make rtl-equiv``) runs in the base only, since release 1.4.1 has
-25 entries.
+25 entries. Other targets, each for the configuration given:
+
+==================== ==========================================================================================
+target               what it does
+==================== ==========================================================================================
+``power-breakdown``  the breakdown of each level's signed-off power by group, module, register group and clock
+                     domain, in ``power`` of the build folder
+``enable-duty``      the load rate of each gated register group on the workload run
+``rtl-equiv``        the proof of each level's RTL against release 1.4.1; ``rtl-equiv-bad`` on a wrong enable, a
+                     wrong carry and ``PARAMS`` one entry short
+``spare-inventory``  the spare cells of each routed level by type and cluster, and the farthest cell from a cluster
+``spare-map``        a change file mapped onto the free spares of the routed top, with the edits
+``eco-compare``      the metal-only stage of the mapped change on the routed top, compared with its start
+``part-risks``       the placed partition's worst setup paths by unit and its clock sinks; ``top-risks`` the same
+                     for the top
+``part-bench``       the partition-level bench, which checks every partition channel at the ports
+``flat-bad``         the flat check on a period cut below the measured slack and on late clocks, which must fail it
+``flat-slower``      flat timing of the layouts at the 1.0625 GHz period, both corners
+``speed-grade``      the setup endpoints under 30 ps by class, and the port-register clock windows
+``handoff-bad``      the readbacks on spoiled copies of the partition's views, which must fail them
+``latency-stages``   the cycle of each step from a pull to its first data beat
+``top-breakdown``    the top's cells by module
+``top-picture``      pictures of the routed top and partition
+``model``            the protocol models (Debian package rumur), outside CI
+==================== ==========================================================================================
 
 Instantiation
 =============
