@@ -230,12 +230,43 @@ proc spare_logic_cells {} {
 # brings the most of the rest within reach
 proc spare_cover {points} {
   global spare_reach
+  # Global placement leaves some cells over a macro, and legalization moves them to its nearest edge; a cluster
+  # centred there would be legalized to either side, so each such cell counts at the nearest point beside the macro.
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    lappend macros [list [spare_microns [$box xMin]] [spare_microns [$box yMin]] [spare_microns [$box xMax]] \
+      [spare_microns [$box yMax]]]
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set core_x0 [spare_microns [$core xMin]]
+  set core_y0 [spare_microns [$core yMin]]
+  set core_x1 [spare_microns [$core xMax]]
+  set core_y1 [spare_microns [$core yMax]]
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} continue
     lassign [inst_center $inst] x y
-    lappend cells [list [spare_microns $x] [spare_microns $y]]
+    set x [spare_microns $x]
+    set y [spare_microns $y]
+    foreach macro $macros {
+      lassign $macro x0 y0 x1 y1
+      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+      set sides {}
+      foreach side [list [list [expr {$x - $x0}] [expr {$x0 - 1.0}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 1.0}] $y] \
+          [list [expr {$y - $y0}] $x [expr {$y0 - 1.0}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 1.0}]]] {
+        lassign $side distance side_x side_y
+        if {$side_x > $core_x0 && $side_x < $core_x1 && $side_y > $core_y0 && $side_y < $core_y1} {
+          lappend sides $side
+        }
+      }
+      if {[llength $sides]} {
+        lassign [lindex [lsort -real -index 0 $sides] 0] distance x y
+      }
+    }
+    lappend cells [list $x $y]
   }
   set open {}
   foreach cell $cells {
