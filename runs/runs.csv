@@ -75,3 +75,16 @@ eco-release-1.4.1,2e585b1,wbo_top_eco,metal-only change on release 1.4's top + w
 ci-1.4.1,2404fbf,both,CI in a fresh clone with an empty home folder,25,,,,,,,,,,13 of 13 steps passed in 606 s
 top-r14-e,8204fc7,wbo_top,RTL to GDS in the record checkout with the repair option from tools/,25,,,,,,,,,0,same top DEF as the release (65e0097ddfa9)
 ci-1.4.1-b,4c78fbe,both,CI in a fresh clone with an empty home folder,25,,,,,,,,,,13 of 13 steps passed in 597 s
+e32-synth-first,2bcf3fc,wbo_part_e32,synthesis,32,30021,4030.8,,,,,,,,first synthesis at 32 entries: 6042 registers; +25.6% cells over the base's 23911 (derivative-first-layout.rst)
+e32-outline,2bcf3fc,both (e32),floorplan,32,,4518.3,61.24x125.55,62.0,,,,,,outline derived by the base's rules: core 59.08 x 123.39 um with 12 spare clusters counted; pitch 70.848 um; top 558.90 x 185.22 um (3.02:1)
+e32-place-risks,545f833,both (e32),placement,32,,,,,-19.9,,,,,worst placed path by unit: partition 0's request bus into the request arbiter -19.9 ps (79 endpoints under 50 ps); response decode +30.0 ps; tracker +122.4 ps; snoop match over 200 ps (derivative-first-layout.rst)
+power-goals-e32,545f833,wbo_part_e32,power breakdown of the base's record run,32,,,,,,,,,,derived goal 4.73 mW from the base's 4.060 mW by module; goal 4.78 mW with 1% spread (plan: Power goals of the derivative)
+far-host-base,90e62a8,wbo_top,bench stream2 far-host phase,25,,,,,,,,,,16.67 GB/s at a host round trip of 88 clk_link cycles: 25 lines per 120 cycles (32 own cycles measured; plan estimate 17.7)
+far-host-e32,90e62a8,wbo_top_e32,bench stream2 far-host phase,32,,,,,,,,,,20.00 GB/s (goal 19.9): full rate up to 96 clk_link cycles of host round trip
+part-e32-layout-checks,2bcf3fc,wbo_part_e32,GDS + sign-off layout groups,32,,,61.24x125.55,,95.3,0,5.0,0,0,FAIL: power and ir (PARAMS read 0xFFFF_FFE0 in the workload run on the netlist: signed cast; mended in 46d2077)
+part-e32-first-whole,2bcf3fc with the bench before 90e62a8,wbo_part_e32,whole sign-off,32,,4835.9,61.24x125.55,,95.3,0,5.0,0,0,FAIL: gatesim (resets run from random and all-ones starts on the netlists: the bench's PARAMS read inside the link reset delayed the snoop past the first credit; the read left that case) and record (new figures)
+part-e32-record,a2c01c1,wbo_part_e32,whole sign-off --record,32,,4835.9,61.24x125.55,,95.3,0,5.0,0,0,SIGNOFF PASS; 4.423 mW (goal 4.78)
+part-record-1.5,a2c01c1,wbo_part,whole sign-off --record,25,,3874.1,54.86x112.32,62.66,93.1,0,6.2,0,0,SIGNOFF PASS; 4.065 mW; DEF 6f73d6e49d82 as in release 1.4
+top-record-1.5,545f833,wbo_top,whole sign-off --record,25,,1618.6,508.19x171.99,,77.5,0,6.5,0,0,SIGNOFF PASS; 70.90 mW
+top-e32-record,545f833,wbo_top_e32,whole sign-off --record,32,,1664.2,558.90x185.22,,58.0,0,5.8,0,0,SIGNOFF PASS; 74.07 mW; mutants 25 93 109 survived (bench-mutants-1.5.rst)
+rtl-proof-1.5,d8a6afe,both,RTL proof against release 1.4.1 + ID/PARAMS patch,25,,,,,,,,,,partition and top EQUIVALENT register by register; PARAMS one entry short: difference found (make rtl-equiv rtl-equiv-bad)

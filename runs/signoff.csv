@@ -35,35 +35,35 @@ wbo_top,bench_far_host_slice_gbps,16.67
 wbo_top,bench_link_gbps,40
 wbo_top,bench_pull_to_data_cycles,12
 wbo_top,bench_slice_gbps,20
-wbo_top,cell_area_um2,1618.63
+wbo_top,cell_area_um2,1629.34
 wbo_top,core_area_um2,87129.9
 wbo_top,die_area_um2,87404.3
 wbo_top,excepted_endpoints,9316
 wbo_top,exceptions,18
-wbo_top,hold_slack_ns,0.006512
+wbo_top,hold_slack_ns,0.006041
 wbo_top,max_delays_ns,0.8
 wbo_top,multicycles,7
 wbo_top,period_ns,0.8
 wbo_top,power_mw,70.8998
-wbo_top,setup_slack_ns,0.077491
+wbo_top,setup_slack_ns,0.059174
 wbo_top,synth_cells,6797
 wbo_top,timed_endpoints,21064
-wbo_top,wire_length_um,458870
+wbo_top,wire_length_um,462449
 wbo_top_e32,bench_far_host_slice_gbps,20
 wbo_top_e32,bench_link_gbps,40
 wbo_top_e32,bench_pull_to_data_cycles,12
 wbo_top_e32,bench_slice_gbps,20
-wbo_top_e32,cell_area_um2,1664.22
+wbo_top_e32,cell_area_um2,1667.25
 wbo_top_e32,core_area_um2,103218
 wbo_top_e32,die_area_um2,103519
 wbo_top_e32,excepted_endpoints,9316
 wbo_top_e32,exceptions,18
-wbo_top_e32,hold_slack_ns,0.005804
+wbo_top_e32,hold_slack_ns,0.004082
 wbo_top_e32,max_delays_ns,0.8
 wbo_top_e32,multicycles,7
 wbo_top_e32,period_ns,0.8
 wbo_top_e32,power_mw,74.0734
-wbo_top_e32,setup_slack_ns,0.057968
+wbo_top_e32,setup_slack_ns,0.058037
 wbo_top_e32,synth_cells,6803
 wbo_top_e32,timed_endpoints,21064
-wbo_top_e32,wire_length_um,504337
+wbo_top_e32,wire_length_um,502092
