@@ -88,3 +88,13 @@ part-record-1.5,a2c01c1,wbo_part,whole sign-off --record,25,,3874.1,54.86x112.32
 top-record-1.5,545f833,wbo_top,whole sign-off --record,25,,1618.6,508.19x171.99,,77.5,0,6.5,0,0,SIGNOFF PASS; 70.90 mW
 top-e32-record,545f833,wbo_top_e32,whole sign-off --record,32,,1664.2,558.90x185.22,,58.0,0,5.8,0,0,SIGNOFF PASS; 74.07 mW; mutants 25 93 109 survived (bench-mutants-1.5.rst)
 rtl-proof-1.5,d8a6afe,both,RTL proof against release 1.4.1 + ID/PARAMS patch,25,,,,,,,,,,partition and top EQUIVALENT register by register; PARAMS one entry short: difference found (make rtl-equiv rtl-equiv-bad)
+release-1.5-try1,545f833,all four,RTL to GDS + whole sign-off --release,,,,,,,,,,,stopped when the bench gained pairs_either_age (bench-mutants-1.5.rst)
+release-1.5-try2,b500686,all four,RTL to GDS + whole sign-off --release,,,,,,,,,,,all four levels SIGNOFF PASS; spare inventory FAIL: a cell of the derivative's band 33.0 um from a full cluster (mended in e752870)
+ci-1.5-a,b500686,both configurations,CI in a fresh clone with an empty home folder,,,,,,,,,,,16 of 16 steps passed in 688 s beside the release run's top sign-offs
+part-release-1.5,5d0e9fb,wbo_part,RTL to GDS from an empty build folder + whole sign-off --release,25,,3874.1,54.86x112.32,62.66,93.1,0,6.2,0,0,SIGNOFF PASS; 4.065 mW; DEF 6f73d6e49d82 (release-1.5.rst)
+top-release-1.5,5d0e9fb,wbo_top,RTL to GDS from an empty build folder + whole sign-off --release,25,,1629.3,508.19x171.99,,59.2,0,6.0,0,0,SIGNOFF PASS; 70.96 mW; DEF e94f1f18905e
+flat-release-1.5,5d0e9fb,both (base),flat timing,25,,,,,66.6,0,6.0,,,FLAT PASS; pair skew 42.4 ps slow 45.8 ps fast; insertion 409.3 ps clk_link 418.0 ps divided
+part-e32-release-1.5,5d0e9fb,wbo_part_e32,RTL to GDS from an empty build folder + whole sign-off --release,32,,4835.9,61.24x125.55,61.99,95.3,0,5.0,0,0,SIGNOFF PASS; 4.423 mW; far host 20.00 GB/s; DEF 7e2bb626913f
+top-e32-release-1.5,5d0e9fb,wbo_top_e32,RTL to GDS from an empty build folder + whole sign-off --release,32,,1667.3,558.90x185.22,,58.0,0,4.1,0,0,SIGNOFF PASS; 74.17 mW; DEF 955d9579dadd
+flat-e32-release-1.5,5d0e9fb,both (derivative),flat timing,32,,,,,65.1,0,4.1,,,FLAT PASS; pair skew 48.6 ps slow 48.3 ps fast; insertion 402.3 ps clk_link 408.5 ps divided
+handoff-1.5,5d0e9fb,both configurations,hand-off views and readback,,,,,,,,,,,20 of 20 readbacks passed in each configuration
