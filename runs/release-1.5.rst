@@ -153,7 +153,8 @@ CI
 CI (``make test``) passed 16 of 16 steps in 688 s in a fresh clone of commit b500686 with an empty home folder,
 beside this release's top sign-offs (record ``ci-1.5-a`` in the table of runs): the derivative's function checks
 took 217 s and its partition's placement and early run 193 s, on a chain beside the base's, whose top function
-checks (679 s with the mutants) set the time. Later commits change the procedure that adds the tops' spare
+checks (679 s with the mutants) set the time. On the idle machine, in a fresh clone of commit f451238 (this
+release's records on 5d0e9fb), CI passed 16 of 16 steps in 563 s (``ci-1.5-b``). Later commits change the procedure that adds the tops' spare
 clusters (in a file that CI's partition placement reads, though only the top calls that procedure) and the records.
 
 Not run or open

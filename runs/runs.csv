@@ -98,3 +98,4 @@ part-e32-release-1.5,5d0e9fb,wbo_part_e32,RTL to GDS from an empty build folder 
 top-e32-release-1.5,5d0e9fb,wbo_top_e32,RTL to GDS from an empty build folder + whole sign-off --release,32,,1667.3,558.90x185.22,,58.0,0,4.1,0,0,SIGNOFF PASS; 74.17 mW; DEF 955d9579dadd
 flat-e32-release-1.5,5d0e9fb,both (derivative),flat timing,32,,,,,65.1,0,4.1,,,FLAT PASS; pair skew 48.6 ps slow 48.3 ps fast; insertion 402.3 ps clk_link 408.5 ps divided
 handoff-1.5,5d0e9fb,both configurations,hand-off views and readback,,,,,,,,,,,20 of 20 readbacks passed in each configuration
+ci-1.5-b,f451238,both configurations,CI in a fresh clone with an empty home folder,,,,,,,,,,,16 of 16 steps passed in 563 s on an idle machine
