@@ -64,6 +64,7 @@ module wbo_part
   logic                              clk_trk;
   logic                              clk_slc;
   logic                              trk_edge;
+  logic                              port_stop;
   logic                              link_reset;
   logic                              trk_reset;
   logic                              slc_reset;
@@ -130,6 +131,7 @@ module wbo_part
     .clk_trk    (clk_trk),
     .clk_slc    (clk_slc),
     .trk_edge   (trk_edge),
+    .port_stop  (port_stop),
     .link_reset (link_reset),
     .trk_reset  (trk_reset),
     .slc_reset  (slc_reset)
@@ -141,7 +143,9 @@ module wbo_part
   ) u_ingress (
     .clk_slc      (clk_slc),
     .slc_reset    (slc_reset),
+    .port_stop    (port_stop),
     .link_reset   (link_reset),
+    .scan_en      (scan_en),
     .slc_valid    (slc_valid),
     .slc_ready    (slc_ready),
     .slc_hdr      (slc_hdr),
@@ -209,6 +213,7 @@ module wbo_part
     .link_reset   (link_reset),
     .trk_reset    (trk_reset),
     .trk_edge     (trk_edge),
+    .scan_en      (scan_en),
     .snp_valid    (snp_valid),
     .snp_opcode   (snp_opcode),
     .snp_uqid     (snp_uqid),
@@ -245,6 +250,7 @@ module wbo_part
     .link_reset (link_reset),
     .trk_reset  (trk_reset),
     .trk_edge   (trk_edge),
+    .scan_en    (scan_en),
     .valid      (valid),
     .written    (written),
     .offered    (offered),

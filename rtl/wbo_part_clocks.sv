@@ -6,6 +6,7 @@ module wbo_part_clocks (
   output logic       clk_trk,
   output logic       clk_slc,
   output logic       trk_edge,
+  output logic       port_stop,
   output logic       link_reset,
   output logic       trk_reset,
   output logic       slc_reset
@@ -14,6 +15,7 @@ module wbo_part_clocks (
   logic [1:0] phase;
   logic trk_enable;
   logic slc_enable;
+  logic slc_stopped;
   logic slc_reset_link;
 
   // phase counter
@@ -46,9 +48,19 @@ module wbo_part_clocks (
     .gated_clk   (clk_slc)
   );
 
+  // The slice port stops first: the clk_slc edge that loads slc_ready low still takes a line, so the logic
+  // behind the port enters the reset only at the clk_link edge after that one.
+  always_ff @(posedge clk_link) begin
+    port_stop <= !rst_n;
+  end
+
+  always_ff @(posedge clk_slc) begin
+    slc_stopped <= port_stop;
+  end
+
   // reset copies, released in the order clk_link, clk_trk, clk_slc
   always_ff @(posedge clk_link) begin
-    link_reset <= !rst_n;
+    link_reset <= !rst_n && slc_stopped;
     slc_reset_link <= trk_reset;
   end
 
@@ -60,20 +72,23 @@ module wbo_part_clocks (
     slc_reset <= slc_reset_link;
   end
 
-  // A random start leaves the divider anywhere and phase_mark unknown for two cycles, so the check
-  // begins at the first alignment after rst_n has been low for seven cycles.
+  // A random start or a scan shift leaves the divider anywhere and phase_mark unknown for two cycles, so the
+  // check begins at the first alignment after rst_n has been low for seven cycles out of shift.
   bit [2:0] low_cycles = '0;
   bit aligned = 1'b0;
 
   always_ff @(posedge clk_link) begin
-    if (low_cycles != 3'd7) begin
+    if (scan_en !== 1'b0) begin
+      low_cycles <= '0;
+      aligned <= 1'b0;
+    end else if (low_cycles != 3'd7) begin
       low_cycles <= !rst_n ? low_cycles + 3'd1 : 3'd0;
     end
-    if (low_cycles == 3'd7 && !rst_n && phase_mark) begin
+    if (scan_en === 1'b0 && low_cycles == 3'd7 && !rst_n && phase_mark) begin
       aligned <= 1'b1;
     end
   end
 
-  phase_follows_mark: assert property (@(posedge clk_link) disable iff (!aligned) rst_n && phase_mark |-> phase == 2'd3);
+  phase_follows_mark: assert property (@(posedge clk_link) disable iff (scan_en !== 1'b0 || !aligned) rst_n && phase_mark |-> phase == 2'd3);
 
 endmodule

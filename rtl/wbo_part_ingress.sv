@@ -6,7 +6,9 @@ module wbo_part_ingress
 ) (
   input  logic                           clk_slc,
   input  logic                           slc_reset,
+  input  logic                           port_stop,
   input  logic                           link_reset,
+  input  logic                           scan_en,
 
   input  logic                           slc_valid,
   output logic                           slc_ready,
@@ -35,7 +37,6 @@ module wbo_part_ingress
   // rate; a fourth line only helps if allocation took one clk_trk cycle longer.
 
   logic                 transfer;
-  logic                 accept;
   logic [INDEX_W-1:0]   write_index;
   logic [INDEX_W-1:0]   next_index;
   logic [DEPTH-1:0]     write_select;
@@ -46,16 +47,12 @@ module wbo_part_ingress
   logic                 room;
   logic                 entry_room;
 
-  // slc_ready can still be high at the first clk_slc edges of a link reset, after the line writer
-  // has cleared its side of the slot state. A line taken then is dropped and never marks a slot full.
   assign transfer = slc_valid & slc_ready;
-  assign accept = transfer & !link_reset;
   assign next_index = (write_index == INDEX_W'(DEPTH - 1)) ? '0 : write_index + 1'b1;
   assign occupied = fill_toggle ^ drain_toggle;
   assign unallocated = fill_toggle ^ alloc_toggle;
 
-  // Lines that still need an entry after this edge. This count and room take every transfer, which
-  // keeps the link reset off the slc_ready path, since slc_ready is loaded low in a link reset anyway.
+  // lines that still need an entry after this edge
   always_comb begin
     waiting_count = (ENTRY_W + 1)'(transfer);
     for (int slot = 0; slot < DEPTH; slot++) begin
@@ -80,16 +77,15 @@ module wbo_part_ingress
       write_index <= '0;
       fill_toggle <= '0;
     end else begin
-      slc_ready <= room & entry_room & !link_reset;
-      if (accept) begin
+      slc_ready <= room & entry_room & !port_stop;
+      if (transfer) begin
         fill_toggle <= fill_toggle ^ write_select;
         write_index <= next_index;
       end
     end
   end
 
-  // Line storage loads on every transfer, which keeps the link reset off its wide enable. A dropped
-  // line goes into the free slot under write_index and leaves it free.
+  // line storage
   always_ff @(posedge clk_slc) begin
     for (int slot = 0; slot < DEPTH; slot++) begin
       if (transfer && write_select[slot]) begin
@@ -101,16 +97,20 @@ module wbo_part_ingress
     end
   end
 
-  // A random start leaves every register unknown, so the check begins after the first slc_reset
-  // of five clk_slc cycles. A link reset of the shortest allowed length holds slc_reset for eight.
+  // A random start or a scan shift leaves every register unknown, so the checks begin after the first
+  // slc_reset of five clk_slc cycles out of shift. A link reset of the shortest allowed length holds
+  // slc_reset for seven.
   bit [2:0] reset_cycles = '0;
 
   always_ff @(posedge clk_slc) begin
-    if (reset_cycles != 3'd5) begin
+    if (scan_en !== 1'b0) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd5) begin
       reset_cycles <= slc_reset ? reset_cycles + 3'd1 : 3'd0;
     end
   end
 
-  accept_into_free_slot: assert property (@(posedge clk_slc) disable iff (reset_cycles != 3'd5 || slc_reset !== 1'b0) accept |-> !(|(occupied & write_select)));
+  accept_into_free_slot: assert property (@(posedge clk_slc) disable iff (scan_en !== 1'b0 || reset_cycles != 3'd5 || slc_reset !== 1'b0) transfer |-> !(|(occupied & write_select)));
+  no_line_in_reset: assert property (@(posedge clk_slc) disable iff (scan_en !== 1'b0 || reset_cycles != 3'd5) transfer |-> !link_reset);
 
 endmodule

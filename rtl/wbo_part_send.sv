@@ -281,19 +281,21 @@ module wbo_part_send
     end
   end
 
-  // A random start leaves every register unknown, so the checks begin after the first
-  // link reset of seven cycles.
+  // A random start or a scan shift leaves every register unknown, so the checks begin after the
+  // first link reset of seven cycles out of shift.
   bit [2:0] reset_cycles = '0;
 
   always_ff @(posedge clk_link) begin
-    if (reset_cycles != 3'd7) begin
+    if (scan_en !== 1'b0) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd7) begin
       reset_cycles <= link_reset ? reset_cycles + 3'd1 : 3'd0;
     end
   end
 
-  send_held: assert property (@(posedge clk_link) disable iff (reset_cycles != 3'd7 || link_reset !== 1'b0) dsend_valid && !dsend_ready |=> dsend_valid && $stable({dsend_entry, dsend_uqid, dsend_bogus, dsend_poison}));
-  grant_for_held: assert property (@(posedge clk_link) disable iff (reset_cycles != 3'd7 || link_reset !== 1'b0) dgnt |-> top_holds);
-  grants_apart: assert property (@(posedge clk_link) disable iff (reset_cycles != 3'd7 || link_reset !== 1'b0) dgnt |-> !$past(dgnt, 1) && !$past(dgnt, 2) && !$past(dgnt, 3));
-  one_send: assert property (@(posedge clk_trk) disable iff (reset_cycles != 3'd7 || trk_reset !== 1'b0) $onehot0(choose));
+  send_held: assert property (@(posedge clk_link) disable iff (scan_en !== 1'b0 || reset_cycles != 3'd7 || link_reset !== 1'b0) dsend_valid && !dsend_ready |=> dsend_valid && $stable({dsend_entry, dsend_uqid, dsend_bogus, dsend_poison}));
+  grant_for_held: assert property (@(posedge clk_link) disable iff (scan_en !== 1'b0 || reset_cycles != 3'd7 || link_reset !== 1'b0) dgnt |-> top_holds);
+  grants_apart: assert property (@(posedge clk_link) disable iff (scan_en !== 1'b0 || reset_cycles != 3'd7 || link_reset !== 1'b0) dgnt |-> !$past(dgnt, 1) && !$past(dgnt, 2) && !$past(dgnt, 3));
+  one_send: assert property (@(posedge clk_trk) disable iff (scan_en !== 1'b0 || reset_cycles != 3'd7 || trk_reset !== 1'b0) $onehot0(choose));
 
 endmodule

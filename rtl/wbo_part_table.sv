@@ -317,20 +317,22 @@ module wbo_part_table
     end
   end
 
-  // A random start leaves every register unknown, so the checks begin after the first
-  // trk_reset of seven clk_trk cycles.
+  // A random start or a scan shift leaves every register unknown, so the checks begin after the
+  // first trk_reset of seven clk_trk cycles out of shift.
   bit [2:0] reset_cycles = '0;
 
   always_ff @(posedge clk_trk) begin
-    if (reset_cycles != 3'd7) begin
+    if (scan_en !== 1'b0) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd7) begin
       reset_cycles <= trk_reset ? reset_cycles + 3'd1 : 3'd0;
     end
   end
 
   // an accepted line always has an entry waiting for it (slc_ready counts them)
-  head_gets_entry: assert property (@(posedge clk_trk) disable iff (reset_cycles != 3'd7 || trk_reset !== 1'b0) head_waiting |-> alloc_valid);
-  one_allocation: assert property (@(posedge clk_trk) disable iff (reset_cycles != 3'd7 || trk_reset !== 1'b0) $onehot0(alloc_select));
-  no_leave_with_forward: assert property (@(posedge clk_trk) disable iff (reset_cycles != 3'd7 || trk_reset !== 1'b0) (leave & fwd_set) == '0);
-  written_once: assert property (@(posedge clk_trk) disable iff (reset_cycles != 3'd7 || trk_reset !== 1'b0) (written_here & (~valid | written)) == '0);
+  head_gets_entry: assert property (@(posedge clk_trk) disable iff (scan_en !== 1'b0 || reset_cycles != 3'd7 || trk_reset !== 1'b0) head_waiting |-> alloc_valid);
+  one_allocation: assert property (@(posedge clk_trk) disable iff (scan_en !== 1'b0 || reset_cycles != 3'd7 || trk_reset !== 1'b0) $onehot0(alloc_select));
+  no_leave_with_forward: assert property (@(posedge clk_trk) disable iff (scan_en !== 1'b0 || reset_cycles != 3'd7 || trk_reset !== 1'b0) (leave & fwd_set) == '0);
+  written_once: assert property (@(posedge clk_trk) disable iff (scan_en !== 1'b0 || reset_cycles != 3'd7 || trk_reset !== 1'b0) (written_here & (~valid | written)) == '0);
 
 endmodule

@@ -8,6 +8,7 @@ module wbo_part_tracker
   input  logic                                link_reset,
   input  logic                                trk_reset,
   input  logic                                trk_edge,
+  input  logic                                scan_en,
 
   // entry state
   input  logic [ENTRIES-1:0]                  valid,
@@ -140,17 +141,19 @@ module wbo_part_tracker
     end
   end
 
-  // A random start leaves every register unknown, so the checks begin after the first
-  // link reset of seven cycles.
+  // A random start or a scan shift leaves every register unknown, so the checks begin after the
+  // first link reset of seven cycles out of shift.
   bit [2:0] reset_cycles = '0;
 
   always_ff @(posedge clk_link) begin
-    if (reset_cycles != 3'd7) begin
+    if (scan_en !== 1'b0) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd7) begin
       reset_cycles <= link_reset ? reset_cycles + 3'd1 : 3'd0;
     end
   end
 
-  request_held: assert property (@(posedge clk_link) disable iff (reset_cycles != 3'd7 || link_reset !== 1'b0) req_valid && !req_ready |=> req_valid && $stable({req_opcode, req_entry, req_addr}));
-  one_offer: assert property (@(posedge clk_trk) disable iff (reset_cycles != 3'd7 || trk_reset !== 1'b0) $onehot0(offer_load));
+  request_held: assert property (@(posedge clk_link) disable iff (scan_en !== 1'b0 || reset_cycles != 3'd7 || link_reset !== 1'b0) req_valid && !req_ready |=> req_valid && $stable({req_opcode, req_entry, req_addr}));
+  one_offer: assert property (@(posedge clk_trk) disable iff (scan_en !== 1'b0 || reset_cycles != 3'd7 || trk_reset !== 1'b0) $onehot0(offer_load));
 
 endmodule

@@ -100,6 +100,7 @@ module wbo_top
 
   logic                link_domain_rst_n;
   logic [PARTS-1:0]    part_rst_n;
+  logic                port_open;
   logic                crd_open;
   logic [1:0]          phase_ref;
   logic [PARTS-1:0]    phase_mark;
@@ -164,6 +165,7 @@ module wbo_top
     .link_rst_n (link_rst_n),
     .rst_n      (link_domain_rst_n),
     .part_rst_n (part_rst_n),
+    .port_open  (port_open),
     .crd_open   (crd_open)
   );
 
@@ -594,6 +596,8 @@ module wbo_top
   wbo_top_req_arb u_req_arb (
     .clk_link       (clk_link),
     .rst_n          (link_domain_rst_n),
+    .port_open      (port_open),
+    .scan_en        (scan_en),
     .req_enable     (req_allowed),
     .req_valid      (req_valid),
     .req_ready      (req_ready),
@@ -612,6 +616,8 @@ module wbo_top
   wbo_top_data_arb u_data_arb (
     .clk_link         (clk_link),
     .rst_n            (link_domain_rst_n),
+    .port_open        (port_open),
+    .scan_en          (scan_en),
     .dsend_valid      (dsend_valid),
     .dsend_ready      (dsend_ready),
     .dsend_uqid       (dsend_uqid),

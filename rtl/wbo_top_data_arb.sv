@@ -3,6 +3,8 @@ module wbo_top_data_arb
 (
   input  logic              clk_link,
   input  logic              rst_n,
+  input  logic              port_open,
+  input  logic              scan_en,
 
   // descriptors from the partitions
   input  logic [PARTS-1:0]  dsend_valid,
@@ -39,6 +41,9 @@ module wbo_top_data_arb
   } meta_t;
 
   logic [PARTS-1:0]  slot_free_q;
+  logic [PARTS-1:0]  slot_free_next;
+  logic [PARTS-1:0]  ready_q;
+  logic [PARTS-1:0]  taken;
   meta_t             slot_q [PARTS];
   logic [PARTS-1:0]  request;
   logic              line_ok;
@@ -61,28 +66,32 @@ module wbo_top_data_arb
   meta_t             out_meta_q;
   logic [HALF_W-1:0] out_payload_q;
 
-  // one held descriptor per partition
+  // One held descriptor per partition. Ready is a register of its own, low in the reset and from the edge
+  // before it, while the slot reads free through the reset.
+  assign taken = dsend_valid & ready_q;
+  assign slot_free_next = (slot_free_q & ~taken) | winner;
+
   always_ff @(posedge clk_link) begin
     if (!rst_n) begin
       slot_free_q <= '1;
+      ready_q <= '0;
       for (int p = 0; p < PARTS; p++) begin
         slot_q[p] <= '0;
       end
     end else begin
+      slot_free_q <= slot_free_next;
+      ready_q <= slot_free_next & {PARTS{port_open}};
       for (int p = 0; p < PARTS; p++) begin
-        if (dsend_valid[p] && slot_free_q[p]) begin
-          slot_free_q[p] <= 1'b0;
+        if (taken[p]) begin
           slot_q[p].uqid <= dsend_uqid[p];
           slot_q[p].bogus <= dsend_bogus[p];
           slot_q[p].poison <= dsend_poison[p];
-        end else if (winner[p]) begin
-          slot_free_q[p] <= 1'b1;
         end
       end
     end
   end
 
-  assign dsend_ready = slot_free_q;
+  assign dsend_ready = ready_q;
 
   // a partition waits four cycles between grants so that its line writer
   // keeps two of every four sram cycles; a line takes two beats, so no grant
@@ -186,19 +195,28 @@ module wbo_top_data_arb
   assign d2h_data_poison = out_meta_q.poison;
   assign d2h_data_payload = out_payload_q;
 
-  // A random start leaves every register unknown, so the checks begin after the first
-  // link reset of seven cycles.
+  // A random start or a scan shift leaves every register unknown, so the checks begin after the
+  // first link reset of seven cycles out of shift.
   bit [2:0] reset_cycles = '0;
 
   always_ff @(posedge clk_link) begin
-    if (reset_cycles != 3'd7) begin
+    if (scan_en !== 1'b0) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd7) begin
       reset_cycles <= !rst_n ? reset_cycles + 3'd1 : 3'd0;
+    end
+  end
+
+  // nothing is taken from a partition at an edge at which the top is in reset
+  always_ff @(posedge clk_link) begin
+    if (scan_en === 1'b0 && !rst_n && reset_cycles == 3'd7) begin
+      assert (taken == '0);
     end
   end
 
   // beats never overlap, and a line is only granted with two credits
   always_ff @(posedge clk_link) begin
-    if (rst_n && reset_cycles == 3'd7) begin
+    if (scan_en === 1'b0 && rst_n && reset_cycles == 3'd7) begin
       assert (!(beat0 && beat1));
       assert (!((winner != '0) && (crd_q < 8'd2)));
       assert ((rd_sel_q & (rd_sel_q - 1'b1)) == '0);

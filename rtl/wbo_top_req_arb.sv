@@ -3,6 +3,8 @@ module wbo_top_req_arb
 (
   input  logic               clk_link,
   input  logic               rst_n,
+  input  logic               port_open,
+  input  logic               scan_en,
   input  logic [PARTS-1:0]   req_enable,
 
   // requests from the partitions
@@ -60,7 +62,7 @@ module wbo_top_req_arb
       crd_in_q <= 1'b0;
       crd_q <= '0;
     end else begin
-      ready_q <= winner;
+      ready_q <= winner & {PARTS{port_open}};
       crd_in_q <= d2h_req_crd;
       crd_q <= crd_q + 8'(crd_in_q) - 8'(winner != '0);
     end
@@ -107,19 +109,28 @@ module wbo_top_req_arb
   assign d2h_req_cqid = out_cqid_q;
   assign d2h_req_addr = out_addr_q;
 
-  // A random start leaves every register unknown, so the checks begin after the first
-  // link reset of seven cycles.
+  // A random start or a scan shift leaves every register unknown, so the checks begin after the
+  // first link reset of seven cycles out of shift.
   bit [2:0] reset_cycles = '0;
 
   always_ff @(posedge clk_link) begin
-    if (reset_cycles != 3'd7) begin
+    if (scan_en !== 1'b0) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd7) begin
       reset_cycles <= !rst_n ? reset_cycles + 3'd1 : 3'd0;
+    end
+  end
+
+  // nothing is taken from a partition at an edge at which the top is in reset
+  always_ff @(posedge clk_link) begin
+    if (scan_en === 1'b0 && !rst_n && reset_cycles == 3'd7) begin
+      assert (taken == '0);
     end
   end
 
   // a partition holds valid through its ready cycle
   always_ff @(posedge clk_link) begin
-    if (rst_n && reset_cycles == 3'd7) begin
+    if (scan_en === 1'b0 && rst_n && reset_cycles == 3'd7) begin
       assert ((ready_q & ~req_valid) == '0);
     end
   end

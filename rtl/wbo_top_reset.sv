@@ -5,6 +5,7 @@ module wbo_top_reset
   input  logic             link_rst_n,
   output logic             rst_n,
   output logic [PARTS-1:0] part_rst_n,
+  output logic             port_open,
   output logic             crd_open
 );
 
@@ -40,6 +41,10 @@ module wbo_top_reset
 
   assign rst_n = pipe_q[0];
 
+  // Readies towards the partitions and the host's credits are loaded low from the synchronizer's output, one
+  // edge ahead of the top's own reset, so that nothing is handed over at the first edge of the reset.
+  assign port_open = link_rst_sync_n;
+
   // last stage, one register per partition
   always_ff @(posedge clk_link) begin
     for (int p = 0; p < PARTS; p++) begin
@@ -58,6 +63,6 @@ module wbo_top_reset
     end
   end
 
-  assign crd_open = (release_count_q == COUNT_W'(CRD_WAIT));
+  assign crd_open = (release_count_q == COUNT_W'(CRD_WAIT)) && port_open;
 
 endmodule

@@ -241,19 +241,21 @@ module wbo_top_snoop
     .crd      (h2d_req_crd)
   );
 
-  // A random start leaves every register unknown, so the checks begin after the first
-  // link reset of seven cycles.
+  // A random start or a scan shift leaves every register unknown, so the checks begin after the
+  // first link reset of seven cycles out of shift.
   bit [2:0] reset_cycles = '0;
 
   always_ff @(posedge clk_link) begin
-    if (reset_cycles != 3'd7) begin
+    if (scan_en !== 1'b0) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd7) begin
       reset_cycles <= !rst_n ? reset_cycles + 3'd1 : 3'd0;
     end
   end
 
   // partitions answer exactly when expected, and the queue never overflows
   always_ff @(posedge clk_link) begin
-    if (rst_n && reset_cycles == 3'd7) begin
+    if (scan_en === 1'b0 && rst_n && reset_cycles == 3'd7) begin
       for (int p = 0; p < PARTS; p++) begin
         assert (snpres_valid[p] == track_valid_q[LAT-1]);
       end

@@ -129,15 +129,21 @@ module wbo_top_status
     if (!rst_n) begin
       req_seen_q <= 1'b1;
       ack_q <= 1'b0;
-      data_q <= '0;
     end else begin
       req_seen_q <= req_sync;
       if (req_sync && !req_seen_q) begin
         ack_q <= 1'b1;
-        data_q <= selected;
       end else if (!req_sync) begin
         ack_q <= 1'b0;
       end
+    end
+  end
+
+  // The value has no reset, because an acknowledge already in pclk's synchronizer when the link reset clears
+  // ack_q still lets pclk take it. It changes only at the next rising request.
+  always_ff @(posedge clk_link) begin
+    if (rst_n && req_sync && !req_seen_q) begin
+      data_q <= selected;
     end
   end
 
