@@ -95,7 +95,7 @@ reason = "the register select is held through the read handshake and taken in cl
 scheme = "qualified"
 from = ["u_status.data_q"]
 to = ["u_apb.prdata_q"]
-reason = "the read value is held in clk_link until the synchronized acknowledge lets pclk take it"
+reason = "the read value has no link reset and is loaded in clk_link only at a rising synchronized request, then held until the synchronized acknowledge lets pclk take it"
 
 # below the 86.7 mW target: release 1.3's goal of 71.3 mW (of release 1.2's 64.14 mW at 941 ps, the limits' 24.0 mW
 # for the eight SRAMs stays and the other 40.14 mW scales by 941/800, with 0.04 mW for a synthesis margin that release
@@ -125,4 +125,29 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/params_short.patch"
+fails = "bench"
+
+# each mend of a link reset or scan shift fault undone, which the bench must catch
+[[fault]]
+patch = "tests/cases/link_read_value_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/slice_taken_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/request_taken_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/send_taken_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/credit_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/table_check_in_shift.patch"
 fails = "bench"

@@ -96,7 +96,7 @@ reason = "the register select is held through the read handshake and taken in cl
 scheme = "qualified"
 from = ["u_status.data_q"]
 to = ["u_apb.prdata_q"]
-reason = "the read value is held in clk_link until the synchronized acknowledge lets pclk take it"
+reason = "the read value has no link reset and is loaded in clk_link only at a rising synchronized request, then held until the synchronized acknowledge lets pclk take it"
 
 # the requirements' 86.7 mW, which holds for both configurations
 [[goal]]
@@ -122,4 +122,29 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/params_short.patch"
+fails = "bench"
+
+# each mend of a link reset or scan shift fault undone, which the bench must catch
+[[fault]]
+patch = "tests/cases/link_read_value_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/slice_taken_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/request_taken_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/send_taken_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/credit_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/table_check_in_shift.patch"
 fails = "bench"
