@@ -1,8 +1,10 @@
-# the reference of the RTL proof: release 1.4.1, that is release 1.4's RTL with release 1.4.1's patch, and one more
-# patch with exactly release 1.5's register changes (ID and PARAMS)
+# the reference of the RTL proof: release 1.4.1, that is release 1.4's RTL with release 1.4.1's patch, one more
+# patch with exactly release 1.5's register changes (ID and PARAMS), and one with exactly the link reset and scan
+# shift changes made after release 1.5
 RELEASE_1_4_1 = 2e585b1
 RELEASE_1_4_1_PATCH = eco/status_rtl.patch
 RTL_EQUIV_REGISTERS_PATCH = tests/cases/rtl_equiv_id_params.patch
+RTL_EQUIV_LINK_RESET_PATCH = tests/cases/rtl_equiv_link_reset.patch
 RTL_EQUIV_PARAMS_WRONG = tests/cases/params_short.patch
 RTL_EQUIV = $(BUILD)/rtl_equiv
 RTL_EQUIV_REFERENCE = $(RTL_EQUIV)/reference
@@ -59,6 +61,7 @@ rtl-equiv-reference:
 	done
 	git show $(RELEASE_1_4_1):$(RELEASE_1_4_1_PATCH) | patch --batch --fuzz=0 -s -p1 -d $(RTL_EQUIV_REFERENCE)
 	patch --batch --fuzz=0 -s -p1 -d $(RTL_EQUIV_REFERENCE) < $(RTL_EQUIV_REGISTERS_PATCH)
+	patch --batch --fuzz=0 -s -p1 -d $(RTL_EQUIV_REFERENCE) < $(RTL_EQUIV_LINK_RESET_PATCH)
 
 # partition, all of its RTL
 rtl-equiv-part: rtl-equiv-reference
