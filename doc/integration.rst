@@ -295,8 +295,9 @@ Resets
 ``link_rst_n`` is asynchronous at the pin and active low. The block synchronizes it in two stages at edges 1
 and 2, loads its own link-domain reset at edge 3 and the partitions' resets at edge 4, counted from the last
 clk_link edge before the pin changes. It must stay low for at least 32 clk_link cycles with clk_link running.
-From cycle 4 after assertion no D2H valid and no H2D credit output is high, and from cycle 9 ``slcN_ready``
-is low (cycle 12 in the first reset after power-up). In silicon the synchronizer can resolve one cycle later,
+From cycle 3 after assertion no H2D credit output is high, from cycle 4 no D2H valid, and from cycle 9
+``slcN_ready`` is low (cycle 12 in the first reset after power-up). A partition's logic enters the reset only
+after the ``clk_slcN`` edge that loads ``slcN_ready`` low, so no line is taken while it is in reset. In silicon the synchronizer can resolve one cycle later,
 which delays every cycle number here by one.
 
 ``presetn`` is the APB reset, active low and synchronous to pclk. It is used without a synchronizer, so it

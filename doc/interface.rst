@@ -56,7 +56,8 @@ Top ports
      - 1
      - in
      -
-     - APB clock, 10 ns, asynchronous to clk_link
+     - APB clock, 10 ns, asynchronous to clk_link. pclk can stop while no APB transfer is in progress,
+       and link traffic does not need it
    * - ``presetn``
      - 1
      - in
@@ -570,11 +571,16 @@ taken when the choice is made. ``req_ready`` goes high in the next cycle, the re
 end of that cycle and is on ``d2h_req`` in the cycle after. A partition is given ``req_ready`` at most
 once in two cycles. The order of requests from different partitions is free.
 
-An entry is offered from the clk_trk edge that loads it into the partition's request register. The
+An entry is offered from the clk_trk edge that loads it into the partition's request register. A line
+taken at ``clk_slcN`` edge e with no dependency, a free request register and a line writer that no SRAM read
+holds back is offered from edge e+8. With the ``req_`` channel register empty and a credit that the top
+spends on it at once, it is on ``d2h_req`` in cycle e+11. The
 request register is copied into the ``req_`` channel register when that is empty, and takes the next
 eligible entry at the following clk_trk edge. A partition therefore has at most two requests offered and
 not yet sent, one in each register, and both wait while the top holds no D2H request credit. A snoop to
-either of them takes the rows for an offered entry in the outcome table (see Snoops).
+either of them takes the rows for an offered entry in the outcome table (see Snoops). Which row of the
+snoop table an entry met shows at the pins, because an offered entry is still requested and a cancelled
+one never is.
 
 Host responses
 --------------
@@ -592,7 +598,9 @@ whether they arrive in one message or two, in either order, in one clk_trk cycle
 
 An entry retires when it has GO, the data answering its own pull has been read from the SRAM (or the
 pull was a Drop), and none of its own data sends (its pull's data or a forward) is still queued or
-being read. Data forwarded for a snoop does not count toward retirement. An entry cancelled by a snoop
+being read. It leaves at the clk_trk edge after the one at which its last condition is recorded. At the pins
+that is the first clk_trk edge after chunk 1 of its last data line, or 7 or 8 cycles after its GO or
+GO_WritePull_Drop when that comes last. Data forwarded for a snoop does not count toward retirement. An entry cancelled by a snoop
 leaves once its line is in the SRAM and any forward of it has been read. An entry that has left can be
 reused at the next allocation.
 
@@ -624,8 +632,10 @@ D2H response credit until its response is sent.
 The unit returns H2D credits on ``h2d_rsp_crd`` and ``h2d_req_crd``, one per cycle high per channel. After
 a link reset it owes 4 on each channel (``H2D_RSP_CREDITS`` and ``H2D_REQ_CREDITS``), and it owes one more
 for every message consumed. A response is consumed when the top forwards or drops it, and a snoop when
-the top issues it to the partitions or drops it. Owed credits are returned one per cycle from cycle 24
-after the link reset (see Resets). An H2D message sent without a credit is a link-layer error, and the
+the top issues it to the partitions or drops it. A credit is owed from cycle p+2 for a response at the pins
+in cycle p and for a snoop dropped there, and from cycle t for a snoop issued in cycle t. Owed credits are
+returned one per cycle, each from the cycle after it is owed, and none before cycle 24 after the link reset
+(see Resets). An H2D message sent without a credit is a link-layer error, and the
 unit may lose it.
 
 Snoops
@@ -634,6 +644,8 @@ Snoops
 The top queues up to four snoops. It issues the oldest as a one-cycle ``snp_valid`` to all eight
 partitions in a cycle t with phase 0 or 2, at most once per clk_trk cycle, and only while it holds an
 unreserved D2H response credit. A snoop at the pins in cycle s is issued in cycle s+3 at the earliest.
+It is issued in the first cycle t from s+3 on with phase 0 or 2 in which every older snoop has been issued
+and a D2H response credit returned by cycle t-3 is not reserved.
 Every partition answers in cycle t+5 (``SNP_RESULT_LATENCY``). The top sends one ``d2h_rsp`` per snoop,
 in snoop order, in cycle t+6, with the snoop's UQID. It is RspIFwdM if any partition reports
 ``snpres_fwd`` and RspIHitI otherwise.
@@ -789,7 +801,8 @@ Where requests meet
    * - fewer than two D2H data credits
      - no grant, data sends wait, the table can fill and stop the slice port
    * - D2H response credits at 0
-     - no snoop is issued, the queue holds up to 4, and no H2D request credit is returned
+     - no snoop is issued, the queue holds up to 4, and no H2D request credit is returned for a queued
+       snoop. A snoop with an unknown opcode is still dropped and its credit returned
    * - SRAM read and line-writer write in one cycle
      - the read is done, the write waits for a free cycle
    * - requests or data sends of different partitions
@@ -840,6 +853,9 @@ Errors
    * - any ``err_rsp`` pulse
      - ``ERROR`` bit 2 and the partition's bit in ``ERROR[15:8]``
 
+``ERROR`` shows a bad opcode at the pins in cycle b from cycle b+3, a GO_ERR_WritePull from cycle b+2, an
+unexpected response from cycle b+7 or b+8, and a multi-hit from the cycle after the snoop's ``d2h_rsp``.
+
 ``err_rsp`` is high for one cycle for each unexpected response, so for two consecutive cycles when both
 responses of one clk_trk cycle are ignored.
 An ignored response leaves the entry as it was. In release 1.0 a GO_ERR_WritePull is dropped as a bad
@@ -876,15 +892,18 @@ so no port changes width, and every cycle rule of this document holds in both.
        releases
      - handled as for any other entry
    * - host round trip (request at the pins to its GO and pull) that keeps one line per clk_slc cycle
-     - 68 clk_link cycles (54.4 ns)
-     - 96 clk_link cycles (76.8 ns)
+     - 68 clk_link cycles (54.4 ns) for one slice at full rate, 66 (52.8 ns) while a second slice also
+       streams at full rate
+     - 96 clk_link cycles (76.8 ns) for one slice at full rate, 94 (75.2 ns) while a second slice also
+       streams at full rate
    * - slice rate with a host that answers 88 clk_link cycles (70.4 ns) after each request
      - 16.67 GB/s
      - 20.00 GB/s
 
 A line holds its entry for 32 clk_link cycles of the unit's own work plus the host's round trip. A slice at full
 rate brings a line every 4 clk_link cycles, so a partition keeps that rate while the round trip is at most
-4 x ``ENTRIES`` - 32 cycles. Beyond that it sends ``ENTRIES`` lines per round trip: with the host at 88 cycles the
+4 x ``ENTRIES`` - 32 cycles, or 4 x ``ENTRIES`` - 34 while another partition's lines fill the rest of
+``d2h_data``. Beyond that it sends ``ENTRIES`` lines per round trip: with the host at 88 cycles the
 base sends 25 lines of 64 bytes in 120 cycles (96 ns). The derivation is in the Jacana-WBO
 plan, section Release 1.5. The two-slice streaming run of the testbench ends with a phase in which the host
 answers 88 cycles after each request, and prints the slice rate of that phase as
@@ -965,6 +984,12 @@ from an earlier access.
      - [7:0] D2H request credits held, [15:8] D2H data credits held and not spent by a grant, [23:16]
        D2H response credits held and not reserved
 
+In cycle c, ``REQ_COUNT`` and ``DATA_COUNT`` count the requests and beats on the D2H pins up to cycle c-1,
+and ``SNOOP_COUNT`` the H2D requests at the pins up to cycle c-2. ``CREDITS`` counts the credits returned up
+to cycle c-2, less those taken up to cycle c-1: a request's credit two cycles before it is on ``d2h_req``, a
+line's two credits four cycles before its chunk 0, and a snoop's response credit in the cycle before it is
+issued.
+
 ``STATUS[1]`` is the OR of ``ERROR``'s bits, registered in clk_link, taken into pclk by a two-stage
 synchronizer and ANDed with the inverse of ``STATUS[0]``. It follows ``ERROR`` one clk_link cycle and two to
 three pclk cycles late, and it completes in the first access cycle like every pclk register, so firmware can
@@ -978,7 +1003,7 @@ on release 1.4's routed top, and from release 1.5 the RTL builds it in both conf
 cycle.
 
 The link-domain registers are cleared by the link reset. An unmapped address reads 0 with
-``apb_pslverr`` = 1. From release 1.5 the unmapped words are those above 0x020, and before it 0x00C was
+``apb_pslverr`` = 1 in the first access cycle. From release 1.5 the unmapped words are those above 0x020, and before it 0x00C was
 unmapped too. A write to a read-only register (the link-domain registers and ``PARAMS`` included) or to an
 unmapped address is ignored and completes in the first access cycle with ``apb_pslverr`` = 1 and
 ``apb_prdata`` = 0. pclk sees the link reset through the top's own link-domain reset register and a
@@ -1010,13 +1035,18 @@ below by one.
        lost, and a line on ``d2h_data`` can end after chunk 0. H2D messages that arrive during the reset
        are lost. The APB registers keep their values and ``CONFIG`` stays in force. The phase reference
        and the divided clocks keep running with regular periods.
-     - At least 32 clk_link cycles low with clk_link running. From cycle 4 after assertion no D2H valid
-       and no H2D credit output is high, and from cycle 9 ``slcN_ready`` is low (for the first reset
-       after power-up see Power-up). After release see the next table.
+     - At least 32 clk_link cycles low with clk_link running. From cycle 3 after assertion no H2D credit
+       output is high and the top gives the partitions no ``req_ready`` or data-send ready, and from
+       cycle 4 no D2H valid is high. A partition stops its slice port first: the first ``clk_slcN``
+       edge after edge 5 (edge 6, 7, 8 or 9 by the phase of clk_slc) loads ``slcN_ready`` low, and the
+       partition's logic enters the reset at the clk_link edge after it. A line taken at that
+       ``clk_slcN`` edge enters the partition and is lost with the others. ``slcN_ready`` is low from
+       cycle 9 (for the first reset after power-up see Power-up). After release see the next table.
    * - ``presetn`` alone
      - Resets ``CONFIG`` to 0xFF (a partition that software disabled is enabled again) and the pclk side
-       of the crossings. An APB access in progress is abandoned. Link traffic, counters and ``ERROR`` are
-       unaffected.
+       of the crossings. An APB access in progress is abandoned, and a write that completes at the first
+       pclk edge that samples ``presetn`` low is lost, because ``CONFIG`` takes its reset value at that
+       edge. Link traffic, counters and ``ERROR`` are unaffected.
      - At least 2 pclk cycles low, synchronous to pclk (it is used without a synchronizer, so it must
        meet the pclk setup and hold times). The setup phase of the first access can be in
        the first pclk cycle after the edge that samples ``presetn`` high. The first link-domain read
@@ -1077,7 +1107,7 @@ nothing and the bound of cycle 9 in the first table of this section applies.
    * - output
      - in the first reset after power-up
    * - ``d2h_req_*``, ``d2h_data_*``, ``d2h_rsp_*``, ``h2d_rsp_crd``, ``h2d_req_crd``
-     - arbitrary up to cycle 3. From cycle 4 no valid and no credit return is high, as in any link reset.
+     - arbitrary up to cycle 3. From cycle 4 no valid and no credit return is high.
    * - ``clk_slcN``
      - arbitrary phase until its partition aligns (unknown in a four-state simulation). From then on it
        rises at the edges that begin cycles with phase 0, the first of them at edge 12 at the latest.

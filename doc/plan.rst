@@ -317,16 +317,22 @@ two-stage ``wbo_sync`` and delivers it to every partition's ``rst_n`` through tw
 reset and the second is one register per partition. Counted from the last clk_link edge before
 ``link_rst_n`` rises, the top's own reset rises at edge 3 and the partitions' ``rst_n`` at edge 4. Inside
 the partition the clk_link logic is reset by ``rst_n`` registered once more, and the clk_trk and clk_slc
-logic by synchronous copies made in the clk_link domain and sampled at their own edges. They are released
+logic by synchronous copies made in the clk_link domain and sampled at their own edges. On assertion the
+slice port stops first: ``rst_n`` registered once (``port_stop``) loads ``slc_ready`` low at the next clk_slc
+edge, and the clk_link reset rises only at the clk_link edge after that clk_slc edge, so a line taken at that
+edge enters the partition before its reset and no line is taken while the logic behind the port is in
+reset. The top likewise loads its readies towards the partitions and its H2D credit returns low from the
+synchronizer's output, one edge ahead of its own reset. They are released
 in the order clk_link, clk_trk, clk_slc, so the slice port leaves reset last. Every flop has a
 synchronous reset, because the kit's scan flops have no asynchronous one. The phase reference and the
 ``phase_mark`` registers are the only flops without reset.
 
 ``link_rst_n`` must stay low for at least 32 clk_link cycles with clk_link running. The minimum is
 derived as follows. The synchronizer can add one cycle of uncertainty, leaving 31 cycles of reset at the
-partition. Of those, the counter needs up to 4 to meet a ``phase_mark``, the clk_trk and clk_slc copies
-need up to 2 more, and the clk_slc logic then needs two of its own edges (8 cycles) while the partitions
-are aligned. That is 14 cycles, so 17 remain in reserve.
+partition. Of those, the slice port's stop holds the partition's own reset back by up to 5 cycles, the
+counter needs up to 4 to meet a ``phase_mark``, the clk_trk and clk_slc copies need up to 2 more, and the
+clk_slc logic then needs two of its own edges (8 cycles) while the partitions are aligned. That is 19
+cycles, so 12 remain in reserve.
 
 The link reset resets the credit state of both sides of every CXL channel. After release the unit counts
 D2H credit returns from the first cycle its link domain is out of reset (cycle 3), and sends its first
@@ -696,7 +702,10 @@ about 110 clk_link cycles, and two lines give 2/3 of that rate.
 the 25 entries cover 25 clk_slc cycles from acceptance to retirement. The unit's own share of that was
 estimated at 25 clk_link cycles; the far-host phase of release 1.5's bench measures 32 (12 from a line taken to
 its request at the pins, 12 from the pull to the second data beat, 8 until the slice port takes a new line into
-the freed entry), and the rest is left for the host from request to pull.
+the freed entry), and the rest is left for the host from request to pull. While a second slice also streams at
+full rate, the two partitions' lines fill ``d2h_data`` between them, their pulls meet there, and the unit's share
+becomes 34 cycles: the round trip at full rate is 4 x ``ENTRIES`` - 32 clk_link cycles for one slice and
+4 x ``ENTRIES`` - 34 for two.
 
 .. list-table::
    :header-rows: 1
@@ -707,7 +716,8 @@ the freed entry), and the rest is left for the host from request to pull.
      - host round trip at full slice rate
    * - 1.25 GHz
      - 25 x 3.2 - 32 x 0.8 ns
-     - 54.4 ns (estimated at 60.0 ns before release 1.5)
+     - 54.4 ns for one slice, 52.8 ns while a second slice also streams at full rate (estimated at 60.0 ns
+       before release 1.5)
    * - 1.0625 GHz (releases 1.0 to 1.2)
      - 25 x 3.764 - 32 x 0.941 ns
      - 64.0 ns (estimated at 70.6 ns)
@@ -1183,11 +1193,12 @@ Release 1.5: release 1.4.1's function in the RTL, and a 32-entry derivative
 ===========================================================================
 
 At 1.25 GHz the 25-entry table keeps full slice rate only while the host answers within 68 clk_link cycles
-(54.4 ns): a line holds its entry for 32 clk_link cycles of the unit's own work plus the host's round trip, and 25
+(54.4 ns) for one slice at full rate, or 66 (52.8 ns) while a second slice also streams at full rate: a line holds its entry for 32 clk_link cycles of the unit's own work plus the host's round trip, and 25
 entries cover 25 clk_slc cycles of 4 clk_link cycles. The plan of release 1.5 took the unit's share as 25 cycles
 (75 and 103 cycles of host round trip); the bench's far-host phase measured 32. Hosts behind a CXL switch answer
 later. Release 1.5 adds a derivative with 32 entries, the depth that the requirements planned and the most that
-the 64x256 SRAM holds, which keeps full rate up to 96 clk_link cycles (76.8 ns). Ports, clocks, modes, memories
+the 64x256 SRAM holds, which keeps full rate up to 96 clk_link cycles (76.8 ns) for one slice, or 94 (75.2 ns)
+while a second slice also streams at full rate. Ports, clocks, modes, memories
 and every target stay.
 
 Configurations
