@@ -99,3 +99,10 @@ top-e32-release-1.5,5d0e9fb,wbo_top_e32,RTL to GDS from an empty build folder + 
 flat-e32-release-1.5,5d0e9fb,both (derivative),flat timing,32,,,,,65.1,0,4.1,,,FLAT PASS; pair skew 48.6 ps slow 48.3 ps fast; insertion 402.3 ps clk_link 408.5 ps divided
 handoff-1.5,5d0e9fb,both configurations,hand-off views and readback,,,,,,,,,,,20 of 20 readbacks passed in each configuration
 ci-1.5-b,f451238,both configurations,CI in a fresh clone with an empty home folder,,,,,,,,,,,16 of 16 steps passed in 563 s on an idle machine
+part-link-reset,5cab8f8,wbo_part,RTL to GDS in the development build + whole sign-off --release,25,,3853.1,54.86x112.32,62.39,86.1,0,5.8,0,0,SIGNOFF PASS; 4.015 mW; DEF 371ae312145a (link-reset.rst)
+top-link-reset,5cab8f8,wbo_top,RTL to GDS in the development build + whole sign-off --release,25,,1636.1,508.19x171.99,,70.7,0,4.8,0,0,SIGNOFF PASS; 70.65 mW; faults 11 of 11; DEF ee07080d471b
+flat-link-reset,5cab8f8,both (base),flat timing,25,,,,,70.7,0,4.8,,,FLAT PASS; pair skew 48.6 ps slow 48.4 ps fast; insertion 432.4 ps clk_link 433.9 ps divided
+part-e32-link-reset,5cab8f8,wbo_part_e32,RTL to GDS in the development build + whole sign-off --release,32,,4829.4,,62.02,97.4,0,5.2,0,0,SIGNOFF PASS; 4.374 mW; far host 20.00 GB/s; DEF cfe949745fa0
+top-e32-link-reset,5cab8f8,wbo_top_e32,RTL to GDS in the development build + whole sign-off --release,32,,1649.5,559.06x185.49,,72.8,0,5.5,0,0,SIGNOFF PASS; 73.60 mW; faults 11 of 11; DEF f75f2b2597bc
+flat-e32-link-reset,5cab8f8,both (derivative),flat timing,32,,,,,72.8,0,5.2,,,FLAT PASS; pair skew 41.3 ps slow 52.1 ps fast; insertion 430.6 ps clk_link 439.3 ps divided
+ci-link-reset,5cab8f8,both configurations,CI in a fresh clone with an empty home folder,,,,,,,,,,,16 of 16 steps passed in 1143 s beside a flat timing run
